@@ -1,0 +1,47 @@
+# ============================================================================
+# Makefile  build, test and sign-off of the psprx block
+# ============================================================================
+SHELL   := /bin/bash
+PYTHON  ?= python3
+BUILD   ?= build/psprx
+THREADS ?= 4
+export THREADS
+
+.PHONY: all test model-test bench cases ci ci-flow early check-floorplan clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+bench:
+	signoff run signoff/psprx.toml --only lock,design,bench
+
+test: model-test bench
+
+# ----------------------------------------------------------------------------
+# Implementation stages
+# ----------------------------------------------------------------------------
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+early: $(BUILD)/4_place.odb
+	signoff run signoff/psprx.toml --early $(BUILD)/4_place.odb
+
+check-floorplan: $(BUILD)/4_place.odb
+	openroad -python -exit flow/check_floorplan.py $(BUILD)/4_place.odb
+
+ci-flow: place early check-floorplan
+
+ci: test ci-flow
+
+clean:
+	rm -rf $(BUILD)
