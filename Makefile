@@ -7,7 +7,7 @@ BUILD   ?= build/psprx
 THREADS ?= 4
 export THREADS
 
-.PHONY: all test model-test bench cases ci ci-flow early check-floorplan clean
+.PHONY: all test model-test bench key-bound cases ci ci-flow early check-floorplan clean
 
 all: place
 
@@ -23,7 +23,10 @@ cases:
 bench:
 	signoff run signoff/psprx.toml --only lock,design,bench
 
-test: model-test bench
+key-bound:
+	$(PYTHON) tests/key_bound.py
+
+test: model-test bench key-bound
 
 # ----------------------------------------------------------------------------
 # Implementation stages

@@ -83,6 +83,7 @@ module psprx_decrypt
   logic [4:0]  item_bytes;
   logic        item_last;
   logic [4:0]  lane_room;
+  logic        cookie_word;
 
   assign credit       = outstanding < 3'(DEPTH);
   assign clear_total  = {ctx_co[read_pointer], 2'd0} - 8'd8;
@@ -91,7 +92,7 @@ module psprx_decrypt
   assign issue_word   = reading & credit;
 
   // Word 1 holds the cookie in its low half, so its clear bytes start at lane 2.
-  assign lane_room = (word_addr == 8'd1) ? 5'd8 : 5'd16;
+  assign lane_room = cookie_word ? 5'd8 : 5'd16;
 
   always_comb begin
     item_kind       = ITEM_CIPHER;
@@ -100,9 +101,9 @@ module psprx_decrypt
     item_last       = cipher_left <= 12'd16;
     if (clear_left != 8'd0) begin
       item_kind       = ITEM_CLEAR;
-      item_first_lane = (word_addr == 8'd1) ? 2'd2 : 2'd0;
+      item_first_lane = cookie_word ? 2'd2 : 2'd0;
       item_bytes      = (8'(lane_room) < clear_left) ? lane_room : clear_left[4:0];
-      item_last       = 8'(item_bytes) == clear_left & cipher_left == 12'd0;
+      item_last       = 8'(lane_room) >= clear_left & cipher_left == 12'd0;
     end
     if (!reading) begin
       item_kind = ITEM_DROP;
@@ -121,17 +122,21 @@ module psprx_decrypt
     end
   end
 
+  // The counts only step by whole words, and a count that passes zero on
+  // the last item is reloaded before it is read again.
   always_ff @(posedge clk) begin
     if (begin_packet) begin
       word_addr   <= (clear_total == 8'd0) ? 8'(ctx_aad_words[read_pointer]) : 8'd1;
+      cookie_word <= clear_total != 8'd0;
       clear_left  <= clear_total;
       cipher_left <= ctx_cipher_bytes[read_pointer];
     end else if (issue_word) begin
-      word_addr <= word_addr + 8'd1;
-      if (item_kind == ITEM_CLEAR) begin
-        clear_left <= clear_left - 8'(item_bytes);
+      word_addr   <= word_addr + 8'd1;
+      cookie_word <= 1'b0;
+      if (clear_left != 8'd0) begin
+        clear_left <= (8'(lane_room) < clear_left) ? clear_left - 8'(lane_room) : 8'd0;
       end else begin
-        cipher_left <= cipher_left - 12'(item_bytes);
+        cipher_left <= cipher_left - 12'd16;
       end
     end
   end
