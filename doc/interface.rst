@@ -266,8 +266,9 @@ counters. Counting the first rising edge at which ``rst_n`` is sampled high as e
 7 Rates
 =======
 
-The sustained rates at ``ROUND_UNITS`` = 2 are listed in the following table, with the egress
-always ready. They are measured by the testbench.
+The sustained rates with one round unit (``ROUND_UNITS`` = 1) are listed in the following
+table, with the egress always ready. They are measured by the testbench. Each further round
+unit up to two halves the block bound.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +278,7 @@ always ready. They are measured by the testbench.
      - Bound
      - Bench figure
    * - Back-to-back packets of one size, CO = 2, 15 to 254 ciphertext blocks, or CO = 7
-     - 5 cycles per egress payload block
+     - 10 cycles per egress payload block
      - ``block_cycles``
    * - Back-to-back 41-byte packets
      - 72 cycles per packet
@@ -287,5 +288,5 @@ always ready. They are measured by the testbench.
      - ``mixed_block_cycles``
 
 The block rate holds while the hash pass of a packet, 4(A+C+1) cycles plus a restart of at most
-3, fits within the decrypt pass of the one ahead, 5 cycles per egress payload block, with A the
+3, fits within the decrypt pass of the one ahead, 10 cycles per egress payload block, with A the
 AAD blocks and C the ciphertext blocks.

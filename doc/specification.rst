@@ -36,7 +36,8 @@ that are listed in the following table.
    * - Clock
      - 909 ps at SS, 0.63 V, 100 C
    * - Decrypt rate
-     - one 128-bit payload block every 5 cycles (25.6 bits a cycle)
+     - 12.8 bits a cycle for each round unit, up to one 128-bit payload block every 5 cycles
+       (25.6 bits a cycle)
    * - Packet rate
      - one packet every 72 cycles
    * - Key, hash key and tag mask ready
@@ -78,8 +79,10 @@ The units are listed in the following table. Each sits in its own file under ``r
    * - ``psprx_clock_gate``, ``psprx_reset_sync``
      - Wrappers of the integrated clock gate cell and the reset synchronizer
 
-``ROUND_UNITS`` in ``rtl/psprx_pkg.sv`` sets the number of round units (1 to 3). It is 2, the
-value whose synthesized cell count comes nearest the planned 50,000 cells (section 9).
+``ROUND_UNITS`` in ``rtl/psprx_pkg.sv`` sets the number of round units (1 to 3). It is 1, the
+value whose synthesized cell count comes nearest the planned 50,000 cells (50,788 cells, against
+55,465 at 2 and 60,576 at 3). One engine then decrypts one payload block every 10 cycles, and the
+NIC carries sixteen engines in place of eight.
 
 3.2 Packet flow
 ---------------
@@ -117,14 +120,14 @@ depend on it. The decrypt pass discards the keystream of a dropped packet.
 3.4 Cycle budgets
 -----------------
 
-The hash pass of a packet runs during the decrypt pass of the one ahead. The decrypt rate holds
-while
+The hash pass of a packet runs during the decrypt pass of the one ahead. With N = 10 /
+min(``ROUND_UNITS``, 2) cycles a keystream block, the decrypt rate holds while
 
-   4 (A + C + 1) + R ≤ 5 E
+   4 (A + C + 1) + R ≤ N E
 
 with A the AAD blocks, C the ciphertext blocks, E the egress payload blocks and R ≤ 3 the cycles
-that the hash pass needs to restart. With CO = 2 this holds from 15 ciphertext blocks up. Shorter
-packets are bound by the packet rate instead.
+that the hash pass needs to restart. With CO = 2 this holds from 3 ciphertext blocks up at one
+round unit, and from 15 at two. Shorter packets are bound by the packet rate instead.
 
 The packet rate is bound by the key unit, which takes a new packet every 37 cycles or so, against
 the 72 cycles of the target.
@@ -135,8 +138,9 @@ the 72 cycles of the target.
 Each packet is held in one bank, and a bank holds one packet. Because packets leave in order,
 three small packets behind a 4,096-byte packet hold every bank, and the next large packet waits
 until the first has left. Repeating one 4,096-byte packet and three 41-byte packets then takes
-about 2,550 cycles a group, against 1,486 that the two rates allow. The testbench prints the
-rate of this mix as ``mixed_block_cycles``. The stated rates hold for packets of similar size
+14.8 cycles a payload block at one round unit, against 10.7 that the block and packet rates allow
+together ((254 × 10 + 3 × 72) / 257). The testbench prints the rate of this mix as
+``mixed_block_cycles``. The stated rates hold for packets of similar size
 and for up to two small packets between large ones.
 
 4 Memories

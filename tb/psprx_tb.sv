@@ -18,11 +18,14 @@ module psprx_tb;
   localparam int FIGURES         = 3;
 
   // A wait item holds in tdata the egress line count to reach, a reset item
-  // its length in edges. A mark line opens or closes one figure's window.
+  // its length in edges. A hold item stops the egress until the ingress has
+  // taken tdata[15:0] beats, which must happen within tdata[31:16] cycles.
+  // A mark line opens or closes one figure's window.
   localparam logic [3:0] ITEM_BEAT  = 4'd0;
   localparam logic [3:0] ITEM_RESET = 4'd1;
   localparam logic [3:0] ITEM_WAIT  = 4'd2;
   localparam logic [3:0] ITEM_END   = 4'd3;
+  localparam logic [3:0] ITEM_HOLD  = 4'd4;
 
   localparam logic [3:0] EXPECT_BEAT  = 4'd0;
   localparam logic [3:0] EXPECT_RESET = 4'd1;
@@ -121,6 +124,10 @@ module psprx_tb;
   logic         draining;
 
   int unsigned  stall_left;
+  logic         holding;
+  int unsigned  hold_beats;
+  int unsigned  hold_taken;
+  int unsigned  hold_cycles_left;
 
   logic         hold_seen;
   logic         hold_rst_n;
@@ -354,6 +361,10 @@ module psprx_tb;
     draining            = 1'b0;
     drain_left          = 0;
     stall_left          = 0;
+    holding             = 1'b0;
+    hold_beats          = 0;
+    hold_taken          = 0;
+    hold_cycles_left    = 0;
     hold_seen           = 1'b0;
     hold_rst_n          = 1'b0;
     last_beat_edge      = 0;
@@ -397,7 +408,10 @@ module psprx_tb;
     end
 
     // Egress back-pressure
-    if (stall_left > 0) begin
+    if (holding) begin
+      m_axis_tready = 1'b0;
+    end
+    else if (stall_left > 0) begin
       stall_left--;
       m_axis_tready = 1'b0;
     end
@@ -448,6 +462,15 @@ module psprx_tb;
           end
           item_index++;
           item_loaded = 1'b0;
+        end
+        ITEM_HOLD: begin
+          item_index++;
+          item_loaded      = 1'b0;
+          holding          = 1'b1;
+          hold_beats       = int'(item[15:0]);
+          hold_taken       = 0;
+          hold_cycles_left = int'(item[31:16]);
+          m_axis_tready    = 1'b0;
         end
         ITEM_END: begin
           ingress_done = 1'b1;
@@ -514,6 +537,18 @@ module psprx_tb;
     if (egress_fire) begin
       check_egress_beat();
       last_progress = edge_count;
+    end
+
+    // Packets taken while the egress is held
+    if (holding) begin
+      if (ingress_fire)
+        hold_taken++;
+      if (hold_taken >= hold_beats)
+        holding = 1'b0;
+      else if (hold_cycles_left == 0)
+        fail($sformatf("ingress took %0d of %0d beats while the egress was held", hold_taken, hold_beats));
+      else
+        hold_cycles_left--;
     end
 
     // Watchdogs
