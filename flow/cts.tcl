@@ -1,0 +1,327 @@
+# ============================================================================
+# cts.tcl  Clock tree, SRAM clock offset and timing repair
+# ============================================================================
+
+source flow/common.tcl
+source flow/corners.tcl
+load_design $build_dir/4_place.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set stage_start [clock seconds]
+
+proc report_runtime {step} {
+  global stage_start
+  puts [format "cts: %-26s done after %5d s" $step [expr {[clock seconds] - $stage_start}]]
+}
+
+# Clock arrival in ps at a pin in one scene, midway between early and late,
+# as the port budgets count it.
+proc clock_arrival {pin scene} {
+  sta::worst_slack_scene [sta::find_scene $scene] max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $arrivals clk $scene] * 1e12}]
+}
+
+proc report_slacks {step} {
+  foreach scene {ss ff} {
+    set found [sta::find_scene $scene]
+    puts [format "cts: %-26s %s  setup %7.1f ps (TNS %9.1f)  hold %7.1f ps (TNS %9.1f)" $step $scene \
+      [expr {[sta::worst_slack_scene $found max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $found max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $found min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $found min] * 1e12}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder gives macros a tree of their own, which clocks them far
+# ahead of their registers. Their clock pins leave the clock net here and
+# join the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      $iterm disconnect
+      lappend macro_clock_pins $iterm
+    }
+  }
+}
+puts "cts: [llength $macro_clock_pins] SRAM clock pins held back"
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers keep the insertion delay near 300 ps at SS while the tree stays
+# a few hundred cells, well inside the SLVT budget. Level balancing puts each
+# gated branch at the depth of the free registers around it.
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -balance_levels \
+  -repair_clock_nets \
+  -apply_ndr none
+report_runtime "clock tree"
+
+# The port delays refer to the register nearest the mean arrival, so the
+# SDC is read again on the built tree.
+set ::clock_tree_built 1
+read_sdc constraints/psprx_func.sdc
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock offset
+# ----------------------------------------------------------------------------
+# Each SRAM gets a buffer of its own at its clock pin, fed from the ungated
+# tree where its clock then arrives about 30 ps at SS ahead of the mean of
+# the registers that drive its inputs. That covers most of its 50 ps hold at
+# FF, and the read path gains the same time. The pin's 25 fF would slow a
+# tree net that drove it directly.
+set macro_lead   30.0
+set macro_buffer BUFx12f_ASAP7_75t_L
+
+# Ungated tree nets, found from the clock port through buffers
+set tree_nets {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL"} {
+      lappend tree_nets [list [$output getNet] [get_pins [$inst getName]/Y] [$inst getLocation]]
+      lappend pending [$output getNet]
+    }
+  }
+}
+
+# The tree net for a buffer input, given the delay from that net's driver
+# to the SRAM pin. Only drivers within 40 um are taken, so that the added
+# wire stays short.
+proc pick_tree_net {tree_nets pin_x pin_y target delay} {
+  global dbu
+  set best {}
+  foreach entry $tree_nets {
+    lassign $entry net driver_pin location
+    lassign $location driver_x driver_y
+    if {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu) > 40.0} {
+      continue
+    }
+    set miss [expr {abs([clock_arrival $driver_pin ss] + $delay - $target)}]
+    if {![llength $best] || $miss < [lindex $best 0]} {
+      set best [list $miss $net $driver_pin]
+    }
+  }
+  if {![llength $best]} {
+    error "cts: no ungated clock net drives from within 40 um of ($pin_x, $pin_y)"
+  }
+  return [lrange $best 1 2]
+}
+
+# First placement of each buffer, with an assumed 20 ps from the tree net
+# to the pin
+set macro_offsets {}
+foreach iterm $macro_clock_pins {
+  set inst     [$iterm getInst]
+  set macro    [get_cells [$inst getName]]
+  set pin_name [[$iterm getMTerm] getName]
+  set pin_box  [$iterm getBBox]
+  set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set data_pins {}
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[get_name $pin] ne $pin_name} {
+      lappend data_pins $pin
+    }
+  }
+  set arrivals [lmap pin [get_fanin -to $data_pins -startpoints_only -flat] {clock_arrival $pin ss}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$mean - $macro_lead}]
+
+  lassign [pick_tree_net $tree_nets $pin_x $pin_y $target 20.0] net
+  set name   [string map {. _ \\ {} [ {} ] {}} [$inst getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] ${name}_clock_buffer]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block ${name}_clock]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  lappend macro_offsets [list $iterm $buffer $pin_x $pin_y $mean $target]
+}
+estimate_parasitics -placement
+
+# The measured delay through each buffer picks the tree net again.
+foreach entry $macro_offsets {
+  lassign $entry iterm buffer pin_x pin_y mean target
+  set input [$buffer findITerm A]
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set driver_pin {}
+  foreach candidate $tree_nets {
+    if {[lindex $candidate 0] eq [$input getNet]} {
+      set driver_pin [lindex $candidate 1]
+    }
+  }
+  set delay [expr {[clock_arrival $pin ss] - [clock_arrival $driver_pin ss]}]
+  lassign [pick_tree_net $tree_nets $pin_x $pin_y $target $delay] net
+  if {$net ne [$input getNet]} {
+    $input disconnect
+    $input connect $net
+  }
+}
+estimate_parasitics -placement
+foreach entry $macro_offsets {
+  lassign $entry iterm buffer pin_x pin_y mean target
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "cts: %-34s from %-24s arrival %6.1f ps, %5.1f ps ahead of its registers" \
+    [[$iterm getInst] getName] [[[$buffer findITerm A] getNet] getName] [clock_arrival $pin ss] \
+    [expr {$mean - [clock_arrival $pin ss]}]]
+}
+report_runtime "SRAM clock offset"
+report_slacks "after the tree"
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Setup is repaired at SS and hold at FF, each with a margin for what
+# routing and sign-off's one-corner extraction take back.
+repair_timing -setup -setup_margin 10
+report_runtime "setup repair"
+report_slacks "after setup repair"
+
+repair_timing -hold -hold_margin 10
+report_runtime "hold repair"
+report_slacks "after hold repair"
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_runtime "detailed placement"
+report_slacks "legalized"
+
+# ----------------------------------------------------------------------------
+# Trunk routing rule
+# ----------------------------------------------------------------------------
+# Trunks get double spacing at the minimum width. ASAP7 forbids wires of an
+# even multiple of the minimum width on M4 to M7 (M4.W.3 and the technology
+# LEF's width table), so a double-width rule would fail DRC.
+set ndr_widths   {}
+set ndr_spacings {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend ndr_widths   [format "%s:%.3f" [$layer getName] [expr {[$layer getWidth] / double($dbu)}]]
+    lappend ndr_spacings [format "%s:%.3f" [$layer getName] [expr {2 * [$layer getSpacing] / double($dbu)}]]
+  }
+}
+create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
+
+# A trunk is a clock net that reaches no register or SRAM directly.
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm getIoType] eq "INPUT" && ([$master isBlock] || [$master isSequential])} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+  }
+}
+puts "cts: clock_trunk rule on $trunks nets"
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Port registers must lie within 5 percent of the period of the mean
+# arrival of all registers, at each corner.
+set port_window [expr {0.05 * 909.0}]
+set port_clock_pins [get_fanin -to [all_outputs] -startpoints_only -flat]
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+    lappend port_clock_pins [get_pins [$inst getName]/CLK]
+  }
+}
+foreach scene {ss ff} {
+  set mean [mean_clock_arrival clk $scene]
+  set worst 0.0
+  set worst_pin none
+  set outside 0
+  foreach pin [lsort -unique $port_clock_pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set offset [expr {[clock_arrival $pin $scene] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pin [get_full_name $pin]
+    }
+    if {abs($offset) > $port_window} {
+      incr outside
+    }
+  }
+  puts [format "cts: %s mean arrival %6.1f ps, port registers up to %+6.1f ps off (%s), %d outside %.1f ps" \
+    $scene $mean $worst $worst_pin $outside $port_window]
+}
+
+# Hold at FF on the SRAM inputs
+set macro_inputs {}
+foreach iterm $macro_clock_pins {
+  foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "direction == input"] {
+    lappend macro_inputs $pin
+  }
+}
+set macro_worst  1e9
+set macro_failed 0
+foreach pin $macro_inputs {
+  set slack [get_property $pin slack_min]
+  if {$slack eq "INF"} {
+    continue
+  }
+  set macro_worst [expr {min($macro_worst, $slack)}]
+  if {$slack < 0} {
+    incr macro_failed
+  }
+}
+puts [format "cts: SRAM inputs, worst hold %.1f ps, %d of %d below zero" $macro_worst $macro_failed [llength $macro_inputs]]
+
+utl::redirectFileBegin $report_dir/cts_timing.rpt
+report_clock_skew -setup
+report_clock_skew -hold
+foreach scene {ss ff} {
+  report_clock_latency -scenes $scene
+  report_checks -scenes $scene -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1
+  report_checks -scenes $scene -path_delay min -group_path_count 10 -digits 1
+}
+report_checks -scenes ff -path_delay min -to $macro_inputs -group_path_count 20 -format end -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+utl::redirectFileEnd
+
+global_connect
+write_db $build_dir/5_cts.odb
+report_runtime "cts stage"

@@ -1,0 +1,104 @@
+# ============================================================================
+# finish.tcl  Fill, final views, GDS and routed timing
+# ============================================================================
+
+source flow/common.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_design $build_dir/6_route.odb
+
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+
+proc report_runtime {step} {
+  global stage_start
+  puts [format "finish: %-22s done after %5d s" $step [expr {[clock seconds] - $stage_start}]]
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fillers only. The decap cells carry M1 shapes that can sit too close
+# to the router's wires once it has finished.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+check_placement -verbose
+
+# Fill and every cell that the tree and repair added join the supplies.
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+report_runtime "fill"
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlist
+# ----------------------------------------------------------------------------
+# These are written before extraction, which drops the router's patches.
+write_db  $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match {TAPCELL*} [$master getName]] || [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
+report_runtime "views"
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+exec klayout -zz -r flow/stream_gds.py \
+  -rd def_file=[file normalize $build_dir/6_final.def] \
+  -rd gds_file=[file normalize $build_dir/6_final.gds] \
+  -rd top=psprx \
+  -rd platform_dir=$platform_dir \
+  >@ stdout 2>@ stderr
+report_runtime "GDS"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 1200 \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  [file normalize $report_dir/route.png]
+report_runtime "picture"
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+# One SPEF is read into each scene on its own. Read once for both, the fast
+# scene's hold came out a few picoseconds away from sign-off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach scene {ss ff} {
+  read_spef -corner $scene $build_dir/6_final.spef
+}
+report_runtime "extraction"
+
+foreach scene {ss ff} {
+  set found [sta::find_scene $scene]
+  puts [format "finish: %s  setup %7.1f ps (TNS %9.1f)  hold %7.1f ps (TNS %9.1f)" $scene \
+    [expr {[sta::worst_slack_scene $found max] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $found max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $found min] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $found min] * 1e12}]]
+}
+
+utl::redirectFileBegin $report_dir/final_timing.rpt
+foreach scene {ss ff} {
+  report_clock_latency -scenes $scene
+  report_checks -scenes $scene -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1
+  report_checks -scenes $scene -path_delay min -group_path_count 10 -digits 1
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_cell_usage
+utl::redirectFileEnd
+report_design_area
+report_runtime "finish stage"

@@ -1,0 +1,96 @@
+# ============================================================================
+# route.tcl  Global and detailed routing on M2 to M7
+# ============================================================================
+
+source flow/common.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_design $build_dir/5_cts.odb
+
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+
+proc report_runtime {step} {
+  global stage_start
+  puts [format "route: %-22s done after %5d s" $step [expr {[clock seconds] - $stage_start}]]
+}
+
+proc report_slacks {step} {
+  foreach scene {ss ff} {
+    set found [sta::find_scene $scene]
+    puts [format "route: %-22s %s  setup %7.1f ps (TNS %9.1f)  hold %7.1f ps (TNS %9.1f)" $step $scene \
+      [expr {[sta::worst_slack_scene $found max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $found max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $found min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $found min] * 1e12}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# M1 holds the cell pins only, and M8 and M9 the supply straps.
+set_routing_layers \
+  -signal $min_signal_layer-$max_signal_layer \
+  -clock  $min_clock_layer-$max_signal_layer
+
+# The lower layers lose the most capacity to pin access and the rails' via
+# stacks, so they are reserved more heavily than the upper ones.
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-$max_signal_layer 0.15
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# global_route stops with an error if any overflow is left.
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $report_dir/congestion.rpt \
+  -verbose
+report_runtime "global route"
+
+estimate_parasitics -global_routing
+report_slacks "global route"
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The ASAP7 technology LEF states no antenna rules, so this normally finds
+# nothing and leaves the guides alone.
+if {[check_antennas -report_file $report_dir/antenna_global.rpt]} {
+  repair_antennas -iterations 3
+  check_placement -verbose
+}
+report_runtime "antennas"
+
+write_guides $build_dir/route.guide
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+  -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer    $max_signal_layer \
+  -output_drc           $report_dir/route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+report_runtime "detailed route"
+
+check_antennas -report_file $report_dir/antenna_detailed.rpt
+
+# The router's checker writes one "violation type" entry a marker.
+set markers 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set report [open $report_dir/route_drc.rpt]
+  set markers [llength [regexp -all -inline -line {^\s*violation type} [read $report]]]
+  close $report
+}
+puts "route: $markers DRC markers left after detailed routing"
+
+estimate_parasitics -global_routing
+report_slacks "detailed route"
+
+write_db $build_dir/6_route.odb
+report_runtime "route stage"

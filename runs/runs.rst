@@ -1,0 +1,26 @@
+.. ============================================================================
+.. runs.rst  table of implementation runs
+.. ============================================================================
+
+Runs
+====
+
+Each run of the flow that decided something is listed in the following table, with its record
+where it has one. Slack is at SS in ``func`` with OCV and uncertainty, before the clock tree
+with an ideal clock. Area is standard-cell area; utilization is of the L-shaped core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (µm²)
+     - Utilization
+     - Record
