@@ -21,7 +21,7 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 bench:
-	signoff run signoff/psprx.toml --only lock,design,bench
+	signoff run signoff/psprx.toml --only lock,design,bench,mutants -j $(THREADS)
 
 key-bound:
 	$(PYTHON) tests/key_bound.py

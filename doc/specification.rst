@@ -227,3 +227,104 @@ levels, so they close only in LVT or faster cells. Ingress inputs arrive 410 ps 
 so each is registered next to its pin. Egress outputs are due 455 ps before the next edge, so
 every egress output comes straight from a register near the south edge. Port budgets count from
 the mean clock arrival at the registers.
+
+7 Floorplan
+===========
+
+The outline is a square of side W less the north-east notch of 0.4 W by 0.45 H, which the NIC
+keeps for the transmit engine's key cache. The notch is a hard placement blockage and a routing
+obstruction on every layer, has no rows, and carries no pins and no straps. The side is the
+smallest multiple of the row height at which the standard cells (with scan flops) and the macros
+fill no more than 48% of the L-shaped core, with a 2.16 µm margin between die and core. The
+margin is a multiple of both the row height and the M4 pitch, so that a macro flush with the core
+has its pins on track. The figures of the trial run (``flow/floorplan.tcl``, run ``p01``) are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Die
+     - 193.05 × 193.05 µm
+   * - Notch
+     - from (115.83, 106.11) µm to the north-east corner
+   * - L-shaped core area
+     - 29,261 µm²
+   * - Standard cells after scan swap
+     - 7,703 µm²
+   * - Macros
+     - 6,320 µm²
+   * - Utilization at floorplan
+     - 47.9%
+
+The data flow runs from the west edge through the banks to the south edge. The pins and macros
+are placed by script from the die read back from the database, as listed in the following
+table (lower-left corners).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Object
+     - Orientation
+     - Place
+   * - Ingress pins, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``
+     - M4
+     - West edge, 0.55 H to 0.757 H, in bus order
+   * - Egress pins, ``scan_out``
+     - M5
+     - South edge, from 0.65 W to the south-east corner
+   * - Banks B0 and B2
+     - MY (pins east)
+     - (2.16, 2.16) and (55.62, 2.16) µm
+   * - Banks B1 and B3
+     - R0 (pins west)
+     - (38.88, 2.16) and (92.34, 2.16) µm
+   * - Cookie table
+     - MY (pins east)
+     - (2.16, 146.88) µm, north-west corner
+
+Each pair of banks faces a 20 µm channel, B1 and B2 stand back to back, and the row of banks
+ends at 0.56 W. Rows are cut 2 µm around every macro and wherever less than 14 µm would remain,
+so that every row has taps. A soft blockage keeps the top 10 µm of each channel free for the buses
+that turn north there. The cookie table sits in the north-west corner and not along the west
+edge as first planned, because there it would cover the ingress pins. Macros are only R0 or MY,
+so that their M4 pins and supply stripes keep their direction. The logic is placed by the
+timing-driven placer without fences, since the trial placement met timing without them.
+
+8 Power grid
+============
+
+The grid uses M1 and M2 followpin rails and straps on M8 and M9 only, with via stacks in
+between, so that M3 to M7 carry signals. The straps are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Connection
+   * - M1, M2
+     - 0.018 µm
+     - every row
+     - followpin rails
+   * - M8
+     - 0.144 µm
+     - 5.4 µm
+     - ties the M9 straps together
+   * - M9
+     - 0.48 µm
+     - 5.4 µm (VDD and VSS alternate every 2.7 µm)
+     - block supply pins; via stacks to the M2 rails (two cuts a level) and to the macros' M4
+       stripes
+
+The M9 straps carry the current. They are kept under 0.5 µm wide so that minimum spacing holds
+at the notch edge and every row along the notch is fed along its length. The drop limit is 3% of
+the supply on each rail, with 5 mW for each bank and 2 mW for the cookie table. An estimate with
+an assumed 40 mW of cell power spread by area, fed from every M9 pin, gave 0.53% on VDD and
+0.68% on VSS. It is an estimate, because the cell power was assumed and not taken from the
+workload.

@@ -106,31 +106,10 @@ while {[llength $pending]} {
   }
 }
 
-# The tree net for a buffer input, given the delay from that net's driver
-# to the SRAM pin. Only drivers within 40 um are taken, so that the added
-# wire stays short.
-proc pick_tree_net {tree_nets pin_x pin_y target delay} {
-  global dbu
-  set best {}
-  foreach entry $tree_nets {
-    lassign $entry net driver_pin location
-    lassign $location driver_x driver_y
-    if {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu) > 40.0} {
-      continue
-    }
-    set miss [expr {abs([clock_arrival $driver_pin ss] + $delay - $target)}]
-    if {![llength $best] || $miss < [lindex $best 0]} {
-      set best [list $miss $net $driver_pin]
-    }
-  }
-  if {![llength $best]} {
-    error "cts: no ungated clock net drives from within 40 um of ($pin_x, $pin_y)"
-  }
-  return [lrange $best 1 2]
-}
-
-# First placement of each buffer, with an assumed 20 ps from the tree net
-# to the pin
+# The buffer stands at the pin, so its delay hardly changes with the net
+# that feeds it. That net is chosen among tree nets driven from within 60 um
+# over four rounds. Each round predicts the arrival from the delay measured
+# on the last net, and the closest net seen is kept.
 set macro_offsets {}
 foreach iterm $macro_clock_pins {
   set inst     [$iterm getInst]
@@ -148,47 +127,80 @@ foreach iterm $macro_clock_pins {
   }
   set arrivals [lmap pin [get_fanin -to $data_pins -startpoints_only -flat] {clock_arrival $pin ss}]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$mean - $macro_lead}]
 
-  lassign [pick_tree_net $tree_nets $pin_x $pin_y $target 20.0] net
+  set candidates {}
+  foreach entry $tree_nets {
+    lassign $entry net driver_pin location
+    lassign $location driver_x driver_y
+    if {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu) <= 60.0} {
+      lappend candidates [list $net $driver_pin]
+    }
+  }
+  if {![llength $candidates]} {
+    error "cts: no ungated clock net drives from within 60 um of [$inst getName]"
+  }
+
   set name   [string map {. _ \\ {} [ {} ] {}} [$inst getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] ${name}_clock_buffer]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set leaf [odb::dbNet_create $block ${name}_clock]
   $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $leaf
   $iterm connect $leaf
-  lappend macro_offsets [list $iterm $buffer $pin_x $pin_y $mean $target]
+
+  set pin [get_pins [$inst getName]/$pin_name]
+  dict set macro_offsets $pin [dict create buffer $buffer target [expr {$mean - $macro_lead}] \
+    mean $mean candidates $candidates delay 25.0 tried {} best {}]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  dict for {pin offset} $macro_offsets {
+    set best {}
+    foreach candidate [dict get $offset candidates] {
+      lassign $candidate net driver_pin
+      if {$net in [dict get $offset tried]} {
+        continue
+      }
+      set miss [expr {abs([clock_arrival $driver_pin ss] + [dict get $offset delay] - [dict get $offset target])}]
+      if {![llength $best] || $miss < [lindex $best 0]} {
+        set best [list $miss $net $driver_pin]
+      }
+    }
+    if {![llength $best]} {
+      continue
+    }
+    set input [[dict get $offset buffer] findITerm A]
+    $input disconnect
+    $input connect [lindex $best 1]
+    dict set macro_offsets $pin driver [lindex $best 2]
+    dict lappend macro_offsets $pin tried [lindex $best 1]
+  }
+  estimate_parasitics -placement
+
+  dict for {pin offset} $macro_offsets {
+    set arrival [clock_arrival $pin ss]
+    set net [[[dict get $offset buffer] findITerm A] getNet]
+    dict set macro_offsets $pin delay [expr {$arrival - [clock_arrival [dict get $offset driver] ss]}]
+    set best [dict get $offset best]
+    if {![llength $best] || abs($arrival - [dict get $offset target]) < abs([lindex $best 0] - [dict get $offset target])} {
+      dict set macro_offsets $pin best [list $arrival $net]
+    }
+  }
+}
+
+dict for {pin offset} $macro_offsets {
+  set input [[dict get $offset buffer] findITerm A]
+  $input disconnect
+  $input connect [lindex [dict get $offset best] 1]
 }
 estimate_parasitics -placement
 
-# The measured delay through each buffer picks the tree net again.
-foreach entry $macro_offsets {
-  lassign $entry iterm buffer pin_x pin_y mean target
-  set input [$buffer findITerm A]
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set driver_pin {}
-  foreach candidate $tree_nets {
-    if {[lindex $candidate 0] eq [$input getNet]} {
-      set driver_pin [lindex $candidate 1]
-    }
-  }
-  set delay [expr {[clock_arrival $pin ss] - [clock_arrival $driver_pin ss]}]
-  lassign [pick_tree_net $tree_nets $pin_x $pin_y $target $delay] net
-  if {$net ne [$input getNet]} {
-    $input disconnect
-    $input connect $net
-  }
-}
-estimate_parasitics -placement
-foreach entry $macro_offsets {
-  lassign $entry iterm buffer pin_x pin_y mean target
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+dict for {pin offset} $macro_offsets {
+  set arrival [clock_arrival $pin ss]
   puts [format "cts: %-34s from %-24s arrival %6.1f ps, %5.1f ps ahead of its registers" \
-    [[$iterm getInst] getName] [[[$buffer findITerm A] getNet] getName] [clock_arrival $pin ss] \
-    [expr {$mean - [clock_arrival $pin ss]}]]
+    [get_full_name [$pin instance]] [[[[dict get $offset buffer] findITerm A] getNet] getName] $arrival \
+    [expr {[dict get $offset mean] - $arrival}]]
 }
 report_runtime "SRAM clock offset"
 report_slacks "after the tree"

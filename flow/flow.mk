@@ -38,8 +38,7 @@ STAMPS := $(BUILD)/stamps
 
 define stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@sha256sum $(1) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 endef
 
 FORCE:

@@ -55,6 +55,21 @@ estimate_parasitics -global_routing
 report_slacks "global route"
 
 # ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+# The routes replace the placement estimate, so setup and hold are repaired
+# once more, and only the nets that changed are routed again.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_runtime "repair"
+report_slacks "repair"
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 # The ASAP7 technology LEF states no antenna rules, so this normally finds

@@ -24,3 +24,15 @@ with an ideal clock. Area is standard-cell area; utilization is of the L-shaped 
      - Area (µm²)
      - Utilization
      - Record
+   * - p01
+     - ``a2a4364``
+     - placement
+     - 50,781
+     - +11.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,812
+     - 48.3%
+     - ``p01_trial_placement.rst``

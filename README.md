@@ -23,8 +23,8 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's self-test, `signoff run signoff/psprx.toml --only lock,design,bench` and
-the key bound script. `make place` runs synthesis, floorplan, power grid and placement into
+It runs the model's self-test, `signoff run signoff/psprx.toml --only lock,design,bench,mutants`
+and the key bound script (`tests/key_bound.py`). `make place` runs synthesis, floorplan, power grid and placement into
 `build/psprx/`, and `make ci` adds the early sign-off and the floorplan check. `make cases`
 rewrites the bench vectors in `tests/cases/` from the model.
 
