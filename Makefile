@@ -7,7 +7,7 @@ BUILD   ?= build/psprx
 THREADS ?= 4
 export THREADS
 
-.PHONY: all test model-test bench key-bound cases ci ci-flow early check-floorplan clean
+.PHONY: all test model-test bench key-bound four-state scan-flush cases ci ci-flow early check-floorplan clean
 
 all: place
 
@@ -26,7 +26,13 @@ bench:
 key-bound:
 	$(PYTHON) tests/key_bound.py
 
-test: model-test bench key-bound
+four-state:
+	$(PYTHON) tests/four_state.py
+
+scan-flush: $(BUILD)/4_place.odb
+	$(PYTHON) tests/scan_flush.py $(BUILD)/4_place.odb
+
+test: model-test bench key-bound four-state
 
 # ----------------------------------------------------------------------------
 # Implementation stages
@@ -42,7 +48,7 @@ early: $(BUILD)/4_place.odb
 check-floorplan: $(BUILD)/4_place.odb
 	openroad -python -exit flow/check_floorplan.py $(BUILD)/4_place.odb
 
-ci-flow: place early check-floorplan
+ci-flow: place early check-floorplan scan-flush
 
 ci: test ci-flow
 

@@ -162,17 +162,29 @@ module psprx_egress (
     end
   end
 
+  // Egress control fields
+  // Reset so that no control output is unknown while tvalid is low.
   always_ff @(posedge clk) begin
-    if (advance && skid_valid) begin
-      m_axis_tdata <= skid_data;
+    if (!rst_sync_n) begin
+      m_axis_tkeep <= '0;
+      m_axis_tlast <= 1'b0;
+      m_axis_tuser <= '0;
+    end else if (advance && skid_valid) begin
       m_axis_tkeep <= skid_keep;
       m_axis_tlast <= skid_last;
       m_axis_tuser <= skid_user;
     end else if (advance && beat_valid) begin
-      m_axis_tdata <= beat_data;
       m_axis_tkeep <= beat_keep;
       m_axis_tlast <= beat_last;
       m_axis_tuser <= beat_user;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && skid_valid) begin
+      m_axis_tdata <= skid_data;
+    end else if (advance && beat_valid) begin
+      m_axis_tdata <= beat_data;
     end
   end
 

@@ -74,12 +74,19 @@ module psprx_scan_tb;
     return -1;
   endfunction
 
+  function automatic string polarity(logic inverted);
+    if (inverted) begin
+      return "inverted";
+    end
+    return "true";
+  endfunction
+
   // Delay and inversion at which the output matches, if any
   function automatic int measured_length(int chain, output logic inverted);
     for (int length = 1; length + MIN_COMPARE <= cycles; length++) begin
-      for (int polarity = 0; polarity < 2; polarity++) begin
-        if (first_mismatch(chain, length, polarity[0]) < 0) begin
-          inverted = polarity[0];
+      for (int sense = 0; sense < 2; sense++) begin
+        if (first_mismatch(chain, length, sense[0]) < 0) begin
+          inverted = sense[0];
           return length;
         end
       end
@@ -138,16 +145,20 @@ module psprx_scan_tb;
       mismatch = (length > 0 && length + MIN_COMPARE <= cycles) ? first_mismatch(chain, length, inverted) : 0;
       if (mismatch < 0) begin
         passed++;
-        $display("PASS chain %0d flushed, length %0d, %s", chain, length, inverted ? "inverted" : "true");
+        $display("PASS chain %0d flushed, length %0d, %s", chain, length, polarity(inverted));
       end else begin
         failed++;
         found = measured_length(chain, found_inverted);
-        if (found > 0) begin
+        if (length == 0 && found > 0) begin
+          $display("FAIL chain %0d not traced, output matches length %0d %s", chain, found, polarity(found_inverted));
+        end else if (length == 0) begin
+          $display("FAIL chain %0d not traced, output matches no length", chain);
+        end else if (found > 0) begin
           $display("FAIL chain %0d expected length %0d %s, output matches length %0d %s", chain, length,
-                   inverted ? "inverted" : "true", found, found_inverted ? "inverted" : "true");
+                   polarity(inverted), found, polarity(found_inverted));
         end else begin
           $display("FAIL chain %0d expected length %0d %s, first mismatch in cycle %0d, output matches no length",
-                   chain, length, inverted ? "inverted" : "true", mismatch);
+                   chain, length, polarity(inverted), mismatch);
         end
       end
     end

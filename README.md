@@ -11,11 +11,38 @@ SRAM macros.
 
 ## Targets and results
 
-STATUS_TABLE
+The figures below come from commit `f0de0b6` (RTL unchanged since `a2a4364`). Bench figures are
+from `signoff run signoff/psprx.toml --only lock,design,bench`, layout figures from `make place`
+(run p01 in `runs/`), at `THREADS` = 4.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Clock at SS, 0.63 V, 100 C | 909 ps, setup met | WNS +11.3 ps, TNS 0 after placement (ideal clock) | p01 |
+| Size | about 50,000 cells | 50,788 synthesized, 50,781 placed | r01, p01 |
+| Round units | 1 to 3, nearest 50,000 cells | 1 | r01 |
+| Decrypt rate | 12.8 bits a cycle per round unit | 10 cycles a block at 1 unit (goal value 5.0, max 5) | bench `workload` |
+| Packet rate | one packet in 72 cycles | 38 cycles | bench `packet_rate` |
+| Key, H and mask | within 72 cycles of the SPI beat | 37 cycles | `tests/key_bound.py` |
+| Mixed 4,096 + 3 x 41-byte traffic | block and packet rates together (10.7 cycles a block) | 14.833 cycles a block | bench `mixed`, open |
+| Utilization at start | 48% of the L | 47.9% | p01 |
+| Hold at FF, both modes | met | not run yet | |
+| Static IR drop | 3% per rail | not measured (0.68% estimated with assumed power) | |
+| Vt mix after recovery | SLVT at most 28%, RVT at least 33% | not run yet (placed: SLVT 9.4%, RVT 66.3%) | p01 |
+| Sign-off | SIGNOFF PASS | not run on a routed layout yet | |
 
 ## Closed and open
 
-STATUS_TEXT
+Closed: the specification, the reference model, the full RTL, the testbench (10 runs, all
+passing, mutants 27 of 30 and 19 of 20 caught, coverage 99.5% of lines and 99.2% of branches),
+the constraints of both modes, and the flow through placement, which meets setup at SS before the
+clock tree.
+
+Open: the clock tree, routing, GDS and the full sign-off, so the block is not signed off; the Vt
+recovery ECO and the hand-off views; the rate of mixed 4,096-byte and 41-byte traffic (design
+review D1), which misses the stated rates because each bank holds one packet. Every open item is
+listed in `signoff/pending`.
+
+The design is flat, so no flat timing across a hierarchy is needed.
 
 ## Building and testing
 
