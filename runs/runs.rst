@@ -36,3 +36,15 @@ with an ideal clock. Area is standard-cell area; utilization is of the L-shaped 
      - 7,812
      - 48.3%
      - ``p01_trial_placement.rst``
+   * - p02
+     - ``81ae3a2``
+     - placement
+     - 50,705 (synthesis)
+     - +8.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,693 (floorplan)
+     - 47.9% (floorplan)
+     - CI run on a clean clone, 23 minutes in all

@@ -11,20 +11,20 @@ SRAM macros.
 
 ## Targets and results
 
-The figures below come from commit `f0de0b6` (RTL unchanged since `a2a4364`). Bench figures are
-from `signoff run signoff/psprx.toml --only lock,design,bench`, layout figures from `make place`
-(run p01 in `runs/`), at `THREADS` = 4.
+The figures below come from commit `81ae3a2`, run by `.ci/run` on a clean clone (23 minutes).
+Bench figures are from `signoff run signoff/psprx.toml --only lock,design,bench,mutants`, layout
+figures from `make place` at `THREADS` = 4 (run p02 in `runs/runs.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 909 ps, setup met | WNS +11.3 ps, TNS 0 after placement (ideal clock) | p01 |
-| Size | about 50,000 cells | 50,788 synthesized, 50,781 placed | r01, p01 |
+| Clock at SS, 0.63 V, 100 C | 909 ps, setup met | WNS +8.0 ps, TNS 0 after placement (ideal clock) | p02 |
+| Size | about 50,000 cells | 50,705 synthesized | p02 |
 | Round units | 1 to 3, nearest 50,000 cells | 1 | r01 |
 | Decrypt rate | 12.8 bits a cycle per round unit | 10 cycles a block at 1 unit (goal value 5.0, max 5) | bench `workload` |
 | Packet rate | one packet in 72 cycles | 38 cycles | bench `packet_rate` |
 | Key, H and mask | within 72 cycles of the SPI beat | 37 cycles | `tests/key_bound.py` |
 | Mixed 4,096 + 3 x 41-byte traffic | block and packet rates together (10.7 cycles a block) | 14.833 cycles a block | bench `mixed`, open |
-| Utilization at start | 48% of the L | 47.9% | p01 |
+| Utilization at start | 48% of the L | 47.9% | p02 |
 | Hold at FF, both modes | met | not run yet | |
 | Static IR drop | 3% per rail | not measured (0.68% estimated with assumed power) | |
 | Vt mix after recovery | SLVT at most 28%, RVT at least 33% | not run yet (placed: SLVT 9.4%, RVT 66.3%) | p01 |
