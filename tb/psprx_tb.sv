@@ -146,7 +146,7 @@ module psprx_tb;
   string        figure_name     [FIGURES];
 
   // ==========================================================================
-  // Helpers
+  // Tasks and functions
   // ==========================================================================
   task automatic fail(input string reason);
     $display("BENCH FAIL %s (test %s, edge %0d, ingress item %0d, egress line %0d)",
