@@ -172,7 +172,7 @@ reasons apply, the first in the following table is counted.
      - malformed
      - V flag 0, version not 0, CO < 2, L < 32+4CO, L > 4096, L = 40, a beat other than the last
        with a partial ``tkeep``, or a last beat whose ``tkeep`` is not contiguous from byte 0; a
-       configuration packet with an unknown opcode or a wrong length
+       configuration packet with an unknown opcode, a wrong length or such a ``tkeep``
    * - 1
      - key
      - The master key of the SPI's epoch has not been written since reset
