@@ -7,7 +7,7 @@ BUILD   ?= build/psprx
 THREADS ?= 4
 export THREADS
 
-.PHONY: all test model-test bench key-bound four-state scan-flush cases ci ci-flow early check-floorplan clean
+.PHONY: all test model-test bench key-bound four-state scan-flush cases ci ci-flow early check-floorplan signoff clean
 
 all: place
 
@@ -38,6 +38,7 @@ test: model-test bench key-bound four-state
 # Implementation stages
 # ----------------------------------------------------------------------------
 include flow/flow.mk
+include flow/route.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -51,6 +52,18 @@ check-floorplan: $(BUILD)/4_place.odb
 ci-flow: place early check-floorplan scan-flush
 
 ci: test ci-flow
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole level from RTL to GDS, the sign-off command and the project's own
+# checks on the final layout. It takes hours and runs outside CI.
+signoff: finish
+	signoff run signoff/psprx.toml -j $(THREADS)
+	$(PYTHON) tests/four_state.py
+	$(PYTHON) tests/key_bound.py
+	openroad -python -exit flow/check_floorplan.py $(BUILD)/6_final.odb
+	$(PYTHON) tests/scan_flush.py $(BUILD)/6_final.odb
 
 clean:
 	rm -rf $(BUILD)
