@@ -23,6 +23,24 @@ proc clock_arrival {pin scene} {
   return [expr {[dict get $arrivals clk $scene] * 1e12}]
 }
 
+# Clock pins of the registers on port paths
+proc port_clock_pins {} {
+  set pins [get_fanin -to [all_outputs] -startpoints_only -flat]
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  set registers {}
+  foreach pin [lsort -unique $pins] {
+    if {![$pin is_top_level_port]} {
+      lappend registers $pin
+    }
+  }
+  return $registers
+}
+
 proc report_slacks {step} {
   foreach scene {ss ff} {
     set found [sta::find_scene $scene]
@@ -58,14 +76,14 @@ puts "cts: [llength $macro_clock_pins] SRAM clock pins held back"
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# LVT buffers keep the insertion delay near 300 ps at SS while the tree stays
-# a few hundred cells, well inside the SLVT budget. Level balancing puts each
-# gated branch at the depth of the free registers around it.
+# LVT buffers keep the tree a few hundred cells, outside the SLVT budget.
+# The builder balances each gated branch against the free registers with
+# delay buffers of its own. Its default rule on the root nets is left off,
+# because the trunk rule below replaces it.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
-  -balance_levels \
   -repair_clock_nets \
   -apply_ndr none
 report_runtime "clock tree"
@@ -87,27 +105,37 @@ estimate_parasitics -placement
 set macro_lead   30.0
 set macro_buffer BUFx12f_ASAP7_75t_L
 
-# Ungated tree nets, found from the clock port through buffers
+# Tree nets, found from the clock port through buffers and gates. Each is
+# tagged with its domain, the clock gate above it or "clk" where none is.
 set tree_nets {}
-set pending [list $clock_net]
+set pending [list [list $clock_net clk]]
 while {[llength $pending]} {
-  set net [lindex $pending 0]
+  lassign [lindex $pending 0] net domain
   set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
-    set output [$inst findITerm Y]
+    if {[string match BUF* $master]} {
+      set output [$inst findITerm Y]
+      set below  $domain
+    } elseif {[string match ICG* $master]} {
+      set output [$inst findITerm GCLK]
+      set below  [$inst getName]
+    } else {
+      continue
+    }
     if {[$output getNet] ne "NULL"} {
-      lappend tree_nets [list [$output getNet] [get_pins [$inst getName]/Y] [$inst getLocation]]
-      lappend pending [$output getNet]
+      lappend tree_nets [list [$output getNet] [get_pins [$inst getName]/[[$output getMTerm] getName]] [$inst getLocation] $below]
+      lappend pending [list [$output getNet] $below]
     }
   }
 }
 
 # The buffer stands at the pin, so its delay hardly changes with the net
-# that feeds it. That net is chosen among tree nets driven from within 60 um
+# that feeds it. That net is chosen among tree nets driven from within 120 um
 # over four rounds. Each round predicts the arrival from the delay measured
 # on the last net, and the closest net seen is kept.
 set macro_offsets {}
@@ -130,14 +158,14 @@ foreach iterm $macro_clock_pins {
 
   set candidates {}
   foreach entry $tree_nets {
-    lassign $entry net driver_pin location
+    lassign $entry net driver_pin location domain
     lassign $location driver_x driver_y
-    if {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu) <= 60.0} {
+    if {$domain eq "clk" && (abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu) <= 120.0} {
       lappend candidates [list $net $driver_pin]
     }
   }
   if {![llength $candidates]} {
-    error "cts: no ungated clock net drives from within 60 um of [$inst getName]"
+    error "cts: no ungated clock net drives from within 120 um of [$inst getName]"
   }
 
   set name   [string map {. _ \\ {} [ {} ] {}} [$inst getName]]
@@ -151,15 +179,18 @@ foreach iterm $macro_clock_pins {
 
   set pin [get_pins [$inst getName]/$pin_name]
   dict set macro_offsets $pin [dict create buffer $buffer target [expr {$mean - $macro_lead}] \
-    mean $mean candidates $candidates delay 25.0 tried {} best {}]
+    mean $mean candidates $candidates delay 25.0 tried {} seen {}]
 }
 
+# Two SRAMs never share a tree net within a round, so that each measured
+# arrival holds for the final choice too.
 for {set round 0} {$round < 4} {incr round} {
+  set taken {}
   dict for {pin offset} $macro_offsets {
     set best {}
     foreach candidate [dict get $offset candidates] {
       lassign $candidate net driver_pin
-      if {$net in [dict get $offset tried]} {
+      if {$net in [dict get $offset tried] || $net in $taken} {
         continue
       }
       set miss [expr {abs([clock_arrival $driver_pin ss] + [dict get $offset delay] - [dict get $offset target])}]
@@ -173,8 +204,9 @@ for {set round 0} {$round < 4} {incr round} {
     set input [[dict get $offset buffer] findITerm A]
     $input disconnect
     $input connect [lindex $best 1]
+    lappend taken [lindex $best 1]
     dict set macro_offsets $pin driver [lindex $best 2]
-    dict lappend macro_offsets $pin tried [lindex $best 1]
+    dict set macro_offsets $pin tried [list {*}[dict get $macro_offsets $pin tried] [lindex $best 1]]
   }
   estimate_parasitics -placement
 
@@ -182,17 +214,17 @@ for {set round 0} {$round < 4} {incr round} {
     set arrival [clock_arrival $pin ss]
     set net [[[dict get $offset buffer] findITerm A] getNet]
     dict set macro_offsets $pin delay [expr {$arrival - [clock_arrival [dict get $offset driver] ss]}]
-    set best [dict get $offset best]
-    if {![llength $best] || abs($arrival - [dict get $offset target]) < abs([lindex $best 0] - [dict get $offset target])} {
-      dict set macro_offsets $pin best [list $arrival $net]
-    }
+    set seen [list [expr {abs($arrival - [dict get $offset target])}] $net]
+    dict set macro_offsets $pin seen [list {*}[dict get $macro_offsets $pin seen] $seen]
   }
 }
 
+# Each SRAM takes the closest net that it has seen. Nets are shared only
+# here, where the few femtofarads of a second buffer input move little.
 dict for {pin offset} $macro_offsets {
   set input [[dict get $offset buffer] findITerm A]
   $input disconnect
-  $input connect [lindex [dict get $offset best] 1]
+  $input connect [lindex [lsort -real -index 0 [dict get $offset seen]] 0 1]
 }
 estimate_parasitics -placement
 
@@ -203,14 +235,16 @@ dict for {pin offset} $macro_offsets {
     [expr {[dict get $offset mean] - $arrival}]]
 }
 report_runtime "SRAM clock offset"
+
 report_slacks "after the tree"
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Setup is repaired at SS and hold at FF, each with a margin for what
-# routing and sign-off's one-corner extraction take back.
-repair_timing -setup -setup_margin 10
+# Setup is repaired at SS and hold at FF. The setup margin covers the 20 to
+# 40 ps that global routing takes back, and the hold margin the few
+# picoseconds by which sign-off's extraction differs.
+repair_timing -setup -setup_margin 25
 report_runtime "setup repair"
 report_slacks "after setup repair"
 
@@ -234,15 +268,7 @@ report_slacks "legalized"
 # Trunks get double spacing at the minimum width. ASAP7 forbids wires of an
 # even multiple of the minimum width on M4 to M7 (M4.W.3 and the technology
 # LEF's width table), so a double-width rule would fail DRC.
-set ndr_widths   {}
-set ndr_spacings {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    lappend ndr_widths   [format "%s:%.3f" [$layer getName] [expr {[$layer getWidth] / double($dbu)}]]
-    lappend ndr_spacings [format "%s:%.3f" [$layer getName] [expr {2 * [$layer getSpacing] / double($dbu)}]]
-  }
-}
-create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
+create_ndr -name clock_trunk -width *1 -spacing *2
 
 # A trunk is a clock net that reaches no register or SRAM directly.
 set trunks 0
@@ -253,7 +279,7 @@ foreach net [$block getNets] {
   set leaf 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm getIoType] eq "INPUT" && ([$master isBlock] || [$master isSequential])} {
+    if {[$iterm getIoType] eq "INPUT" && ([$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]]))} {
       set leaf 1
       break
     }
@@ -268,25 +294,15 @@ puts "cts: clock_trunk rule on $trunks nets"
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Port registers must lie within 5 percent of the period of the mean
-# arrival of all registers, at each corner.
+# Registers on port paths must lie within 5 percent of the period of the
+# mean arrival at each corner.
 set port_window [expr {0.05 * 909.0}]
-set port_clock_pins [get_fanin -to [all_outputs] -startpoints_only -flat]
-foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
-    lappend port_clock_pins [get_pins [$inst getName]/CLK]
-  }
-}
 foreach scene {ss ff} {
   set mean [mean_clock_arrival clk $scene]
   set worst 0.0
   set worst_pin none
   set outside 0
-  foreach pin [lsort -unique $port_clock_pins] {
-    if {[$pin is_top_level_port]} {
-      continue
-    }
+  foreach pin [port_clock_pins] {
     set offset [expr {[clock_arrival $pin $scene] - $mean}]
     if {abs($offset) > abs($worst)} {
       set worst $offset
@@ -322,9 +338,9 @@ foreach pin $macro_inputs {
 puts [format "cts: SRAM inputs, worst hold %.1f ps, %d of %d below zero" $macro_worst $macro_failed [llength $macro_inputs]]
 
 utl::redirectFileBegin $report_dir/cts_timing.rpt
-report_clock_skew -setup
-report_clock_skew -hold
 foreach scene {ss ff} {
+  report_clock_skew -setup -scenes $scene
+  report_clock_skew -hold -scenes $scene
   report_clock_latency -scenes $scene
   report_checks -scenes $scene -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1
   report_checks -scenes $scene -path_delay min -group_path_count 10 -digits 1

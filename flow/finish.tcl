@@ -2,6 +2,9 @@
 # finish.tcl  Fill, final views, GDS and routed timing
 # ============================================================================
 
+# The routed picture is drawn without a display.
+set ::env(QT_QPA_PLATFORM) offscreen
+
 source flow/common.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
@@ -19,8 +22,13 @@ proc report_runtime {step} {
 # Fill
 # ----------------------------------------------------------------------------
 # Plain fillers only. The decap cells carry M1 shapes that can sit too close
-# to the router's wires once it has finished.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# to the router's wires once it has finished. The placer matches each gap
+# to the Vt implant beside it, so every flavour is offered.
+set fillers {}
+foreach vt_tag {R L SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt_tag FILLER_ASAP7_75t_$vt_tag
+}
+filler_placement $fillers
 check_placement -verbose
 
 # Fill and every cell that the tree and repair added join the supplies.
@@ -37,10 +45,11 @@ report_runtime "fill"
 write_db  $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 
+# Taps and fill have no logic and stay out of the netlist.
 set physical_only {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
-    if {[string match {TAPCELL*} [$master getName]] || [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       lappend physical_only [$master getName]
     }
   }
@@ -62,9 +71,10 @@ report_runtime "GDS"
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-set ::env(QT_QPA_PLATFORM) offscreen
+# The supply rails and straps would hide the signal wiring.
 save_image -width 1200 \
-  -display_option {{Instances/Physical/Fill cell} false} \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
   [file normalize $report_dir/route.png]
 report_runtime "picture"
 
@@ -88,6 +98,30 @@ foreach scene {ss ff} {
     [expr {[sta::total_negative_slack_scene_cmd $found max] * 1e12}] \
     [expr {[sta::worst_slack_scene $found min] * 1e12}] \
     [expr {[sta::total_negative_slack_scene_cmd $found min] * 1e12}]]
+}
+
+# Register clock arrivals as the port budgets count them, midway between
+# early and late, with the SRAMs and clock gates left out
+lassign [::clock_arrival::measure clk] name registers means
+set port_pins [get_fanin -to [all_outputs] -startpoints_only -flat]
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+    lappend port_pins [get_pins [$inst getName]/CLK]
+  }
+}
+foreach scene {ss ff} {
+  set mean [expr {[dict get $means $scene] * 1e12}]
+  set arrivals [lmap {pin corners} $registers {expr {[dict get $corners $scene] * 1e12}}]
+  set port_offset 0.0
+  foreach pin [lsort -unique $port_pins] {
+    if {[dict exists $registers $pin]} {
+      set port_offset [expr {max($port_offset, abs([dict get $registers $pin $scene] * 1e12 - $mean))}]
+    }
+  }
+  puts [format "finish: %s  register clock arrival %6.1f to %6.1f ps, mean %6.1f ps, skew %5.1f ps, port registers within %5.1f ps" \
+    $scene [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $port_offset]
 }
 
 utl::redirectFileBegin $report_dir/final_timing.rpt

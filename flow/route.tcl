@@ -85,9 +85,8 @@ write_guides $build_dir/route.guide
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The layers come from set_routing_layers above.
 detailed_route \
-  -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer    $max_signal_layer \
   -output_drc           $report_dir/route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1

@@ -26,6 +26,11 @@ options.lefdef_config.lef_files = [
 ]
 options.lefdef_config.read_lef_with_def = False
 
+# Placement blockages and regions would land on a layer number that the kit
+# does not use, so they are left out.
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
+
 # ----------------------------------------------------------------------------
 # Routed design
 # ----------------------------------------------------------------------------

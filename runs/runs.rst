@@ -48,3 +48,15 @@ with an ideal clock. Area is standard-cell area; utilization is of the L-shaped 
      - 7,693 (floorplan)
      - 47.9% (floorplan)
      - CI run on a clean clone, 23 minutes in all
+   * - c01
+     - scripts of this record
+     - global route
+     - about 60,000
+     - −50.5
+     - −1,650
+     - −50.0 (FF)
+     - 0
+     - not finished
+     - 15,983
+     - 43% (square core)
+     - ``c01_clock_tree_trial.rst``
