@@ -51,7 +51,7 @@ with an ideal clock. Area is standard-cell area; utilization is of the L-shaped 
    * - c01
      - scripts of this record
      - global route
-     - about 60,000
+     - not counted
      - −50.5
      - −1,650
      - −50.0 (FF)

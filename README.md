@@ -25,7 +25,7 @@ figures from `make place` at `THREADS` = 4 (run p02 in `runs/runs.rst`).
 | Key, H and mask | within 72 cycles of the SPI beat | 37 cycles | `tests/key_bound.py` |
 | Mixed 4,096 + 3 x 41-byte traffic | block and packet rates together (10.7 cycles a block) | 14.833 cycles a block | bench `mixed`, open |
 | Utilization at start | 48% of the L | 47.9% | p02 |
-| Hold at FF, both modes | met | not run yet | |
+| Hold at FF, both modes | met | +3.5 ps after the tree, −50.0 ps after global route (trial) | c01 |
 | Static IR drop | 3% per rail | not measured (0.68% estimated with assumed power) | |
 | Vt mix after recovery | SLVT at most 28%, RVT at least 33% | not run yet (placed: SLVT 9.4%, RVT 66.3%) | p01 |
 | Sign-off | SIGNOFF PASS | not run on a routed layout yet | |
@@ -37,10 +37,13 @@ passing, mutants 27 of 30 and 19 of 20 caught, coverage 99.5% of lines and 99.2%
 the constraints of both modes, and the flow through placement, which meets setup at SS before the
 clock tree.
 
-Open: the clock tree, routing, GDS and the full sign-off, so the block is not signed off; the Vt
-recovery ECO and the hand-off views; the rate of mixed 4,096-byte and 41-byte traffic (design
-review D1), which misses the stated rates because each bank holds one packet. Every open item is
-listed in `signoff/pending`.
+Open: routing, GDS and the full sign-off, so the block is not signed off. A first clock tree
+(trial c01) met setup at SS and hold at FF before routing, but after global routing it read
+−50.5 ps of setup at SS and −50.0 ps of hold at FF, port registers lay up to 58 ps from the mean
+clock arrival against a window of 45.5 ps, and detailed routing did not finish in 74 minutes.
+Also open are the Vt recovery ECO, the hand-off views and the rate of mixed 4,096-byte and
+41-byte traffic (design review D1), which misses the stated rates because each bank holds one
+packet. Every open item is listed in `signoff/pending`.
 
 The design is flat, so no flat timing across a hierarchy is needed.
 
@@ -52,7 +55,9 @@ The test command, which CI runs, is
 
 It runs the model's self-test, `signoff run signoff/psprx.toml --only lock,design,bench,mutants`
 and the key bound script (`tests/key_bound.py`). `make place` runs synthesis, floorplan, power grid and placement into
-`build/psprx/`, and `make ci` adds the early sign-off and the floorplan check. `make cases`
+`build/psprx/`, and `make ci` adds the early sign-off, the floorplan check and the scan flush.
+`make cts`, `make route` and `make finish` continue to the GDS, and `make signoff` runs the whole
+level and the sign-off command with the project's own checks. `make cases`
 rewrites the bench vectors in `tests/cases/` from the model.
 
 The tools needed are the installed `signoff` command (the project's sign-off), Yosys with
