@@ -13,7 +13,8 @@ SRAM macros.
 
 The figures below come from commit `81ae3a2`, run by `.ci/run` on a clean clone (23 minutes).
 Bench figures are from `signoff run signoff/psprx.toml --only lock,design,bench,mutants`, layout
-figures from `make place` at `THREADS` = 4 (run p02 in `runs/runs.rst`).
+figures from `make place` at `THREADS` = 4 (run p02 in `runs/runs.rst`). The clock tree trial
+c01 ran the scripts of commit `221af61` on an earlier placement of the same flow.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
