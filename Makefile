@@ -21,7 +21,7 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 bench:
-	signoff run signoff/psprx.toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/psprx.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 key-bound:
 	$(PYTHON) tests/key_bound.py
@@ -57,13 +57,16 @@ ci: test ci-flow
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole level from RTL to GDS, the sign-off command and the project's own
-# checks on the final layout. It takes hours and runs outside CI.
+# checks on the final layout. It takes hours and runs outside CI. Every check
+# runs even when an earlier one fails, and the target fails if any did.
 signoff: finish
-	signoff run signoff/psprx.toml -j $(THREADS)
-	$(PYTHON) tests/four_state.py
-	$(PYTHON) tests/key_bound.py
-	openroad -python -exit flow/check_floorplan.py $(BUILD)/6_final.odb
-	$(PYTHON) tests/scan_flush.py $(BUILD)/6_final.odb
+	@status=0; \
+	signoff run signoff/psprx.toml -j $(THREADS) || status=1; \
+	$(PYTHON) tests/four_state.py || status=1; \
+	$(PYTHON) tests/key_bound.py || status=1; \
+	openroad -python -exit flow/check_floorplan.py $(BUILD)/6_final.odb || status=1; \
+	$(PYTHON) tests/scan_flush.py $(BUILD)/6_final.odb || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

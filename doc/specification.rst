@@ -323,8 +323,14 @@ between, so that M3 to M7 carry signals. The straps are listed in the following 
        stripes
 
 The M9 straps carry the current. They are kept under 0.5 µm wide so that minimum spacing holds
-at the notch edge and every row along the notch is fed along its length. The drop limit is 3% of
-the supply on each rail, with 5 mW for each bank and 2 mW for the cookie table. An estimate with
-an assumed 40 mW of cell power spread by area, fed from every M9 pin, gave 0.53% on VDD and
-0.68% on VSS. It is an estimate, because the cell power was assumed and not taken from the
-workload.
+at the notch edge and every row along the notch is fed along its length.
+
+The parent's grid crosses the block east-west above M9 with straps that alternate between VDD and
+VSS every 10 µm, so that each net has a strap every 20 µm, at y = 10 + 20n µm for VDD and
+y = 20 + 20n µm for VSS from the die's lower edge. The block is fed only where such a strap
+crosses an M9 strap of its own net, which gives 280 feed points on VDD and 259 on VSS. The M9
+straps above the notch stop at its lower edge, and VSS has one parent strap fewer across the
+die's height. The static drop limit is 3% of the supply on each rail, judged from
+these feed points at the power of the workload run, with 5 mW for each bank and 2 mW for the
+cookie table. The feed points in the sign-off configuration are generated from the power grid
+database by ``flow/power_sources.py``.

@@ -23,10 +23,17 @@ proc clock_arrival {pin scene} {
   return [expr {[dict get $arrivals clk $scene] * 1e12}]
 }
 
-# Clock pins of the registers on port paths
+# Clock pins of the registers on port paths. The scan inputs are left out,
+# because shift paths are timed at 10 ns.
 proc port_clock_pins {} {
   set pins [get_fanin -to [all_outputs] -startpoints_only -flat]
-  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
       lappend pins [get_pins [$inst getName]/CLK]
@@ -92,7 +99,280 @@ report_runtime "clock tree"
 # SDC is read again on the built tree.
 set ::clock_tree_built 1
 read_sdc constraints/psprx_func.sdc
+
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree nets
+# ----------------------------------------------------------------------------
+# Tree nets are found from the clock port through buffers and gates. Each is
+# kept with its driver pin, the driver's location, its domain (the clock
+# gate above it, or "clk" where none is) and the nets above it.
+proc collect_tree {clock_net} {
+  set tree {}
+  set pending [list [list $clock_net clk {}]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net domain above
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[string match BUF* $master]} {
+        set output [$inst findITerm Y]
+        set below  $domain
+      } elseif {[string match ICG* $master]} {
+        set output [$inst findITerm GCLK]
+        set below  [$inst getName]
+      } else {
+        continue
+      }
+      set out_net [$output getNet]
+      if {$out_net ne "NULL"} {
+        dict set tree $out_net [dict create \
+          pin [get_pins [$inst getName]/[[$output getMTerm] getName]] \
+          inst $inst location [$inst getLocation] domain $below above [list $net {*}$above]]
+        lappend pending [list $out_net $below [list $net {*}$above]]
+      }
+    }
+  }
+  return $tree
+}
+
+# Arrival in ps at SS of every register clock pin, by database instance.
+# Macros are left out, as sign-off leaves them out of the mean.
+proc register_arrivals {} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [sta::sta_to_db_inst [$pin instance]] [expr {[dict get $corners ss] * 1e12}]
+  }
+  return $arrivals
+}
+
+# ----------------------------------------------------------------------------
+# Branch balancing
+# ----------------------------------------------------------------------------
+# The builder leaves some branches late: in the first full tree, the
+# register groups beside the south-west and south-east SRAMs arrived 25 to
+# 45 ps after the mean at SS. Their leaf buffers hang far from a driver that
+# carries up to 23 of them. Where a tree net has three or more leaf buffers
+# whose registers arrive over 10 ps after the mean, those buffers move to a
+# new buffer at their centre, fed from the net above. A round that leaves
+# the registers' RMS distance from the mean larger than before is undone.
+set split_tolerance 10.0
+set split_buffer    BUFx12f_ASAP7_75t_L
+set split_count     0
+set clock_net [[$block findBTerm clk] getNet]
+
+proc spread {arrivals target} {
+  set sum 0.0
+  dict for {inst arrival} $arrivals {
+    set sum [expr {$sum + ($arrival - $target) ** 2}]
+  }
+  return [expr {sqrt($sum / [dict size $arrivals])}]
+}
+
+proc split_round {round target} {
+  global block dbu clock_net split_tolerance split_buffer split_count
+  set tree     [collect_tree $clock_net]
+  set arrivals [register_arrivals]
+  set before   [spread $arrivals $target]
+
+  # Register arrivals below every tree net
+  set subtree {}
+  dict for {net entry} $tree {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [dict exists $arrivals $inst]} {
+        foreach owner [list $net {*}[dict get $entry above]] {
+          dict lappend subtree $owner [dict get $arrivals $inst]
+        }
+      }
+    }
+  }
+
+  set added {}
+  dict for {net entry} $tree {
+    set driver [dict get $entry inst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+
+    # Late leaf buffers on this net
+    set late {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set child_net [[$inst findITerm Y] getNet]
+      if {![dict exists $subtree $child_net]} {
+        continue
+      }
+      set is_leaf 0
+      foreach sink [$child_net getITerms] {
+        if {[dict exists $arrivals [$sink getInst]]} {
+          set is_leaf 1
+          break
+        }
+      }
+      set values [dict get $subtree $child_net]
+      if {$is_leaf && [tcl::mathop::+ {*}$values] / [llength $values] - $target > $split_tolerance} {
+        lappend late $iterm
+      }
+    }
+    if {[llength $late] < 3} {
+      continue
+    }
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $late {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    incr split_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_buffer] clkbuf_split_$split_count]
+    $buffer setLocation [expr {$sum_x / [llength $late]}] [expr {$sum_y / [llength $late]}]
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block clknet_split_$split_count]
+    $new_net setSigType CLOCK
+    [$buffer findITerm Y] connect $new_net
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    foreach iterm $late {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    lappend added [list $buffer $new_net $late $net]
+  }
+  estimate_parasitics -placement
+  set after [spread [register_arrivals] $target]
+
+  if {$after > $before} {
+    foreach entry $added {
+      lassign $entry buffer new_net late net
+      foreach iterm $late {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $new_net
+    }
+    estimate_parasitics -placement
+    puts [format "cts: split round %d, RMS %5.1f ps would become %5.1f ps with %d buffers, undone" \
+      $round $before $after [llength $added]]
+    return 0
+  }
+  puts [format "cts: split round %d, RMS %5.1f ps to %5.1f ps with %d buffers" $round $before $after [llength $added]]
+  return [llength $added]
+}
+
+proc report_spread {step} {
+  set values [dict values [register_arrivals]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  puts [format "cts: %-26s registers at SS: mean %6.1f ps, min %6.1f, 1%% %6.1f, 99%% %6.1f, max %6.1f" $step $mean \
+    [lindex $sorted 0] [lindex $sorted [expr {$count / 100}]] [lindex $sorted [expr {$count * 99 / 100}]] [lindex $sorted end]]
+  return $mean
+}
+
+set balance_target [report_spread "tree as built"]
+for {set round 0} {$round < 3} {incr round} {
+  if {![split_round $round $balance_target]} {
+    break
+  }
+}
+report_spread "balanced"
+report_runtime "branch balancing"
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Registers on port paths must lie within 5 percent of the period (45.5 ps)
+# of the mean arrival at each corner. One that is still more than 30 ps
+# away at SS or FF after balancing moves its clock pin to a tree net of its
+# own domain, driven from within 40 um, where it is predicted nearest the
+# mean at both corners. The prediction keeps its delay from its driver's
+# output at each corner.
+set port_window [expr {0.05 * 909.0}]
+set port_limit  30.0
+set port_reach  40.0
+
+proc port_round {} {
+  global block dbu clock_net port_limit port_reach
+  set tree [collect_tree $clock_net]
+  set means [dict create ss [mean_clock_arrival clk ss] ff [mean_clock_arrival clk ff]]
+  set driver_arrival {}
+  dict for {net entry} $tree {
+    foreach scene {ss ff} {
+      dict set driver_arrival $net $scene [clock_arrival [dict get $entry pin] $scene]
+    }
+  }
+  # Arrivals are read before any move, since each query after a change
+  # would time the whole design again.
+  set offsets {}
+  foreach pin [port_clock_pins] {
+    foreach scene {ss ff} {
+      dict set offsets $pin $scene [expr {[clock_arrival $pin $scene] - [dict get $means $scene]}]
+    }
+  }
+
+  set moves 0
+  set taken {}
+  dict for {pin offset} $offsets {
+    set off [expr {max(abs([dict get $offset ss]), abs([dict get $offset ff]))}]
+    if {$off <= $port_limit} {
+      continue
+    }
+    set inst  [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [get_name $pin]]
+    set from_net [$iterm getNet]
+    if {![dict exists $tree $from_net]} {
+      continue
+    }
+    set domain [dict get $tree $from_net domain]
+    lassign [$inst getLocation] x y
+    set best [list [expr {$off - 3.0}] NULL]
+    dict for {candidate other} $tree {
+      if {$candidate eq $from_net || [dict get $other domain] ne $domain} {
+        continue
+      }
+      if {[dict exists $taken $candidate] && [dict get $taken $candidate] >= 2} {
+        continue
+      }
+      lassign [dict get $other location] cx cy
+      if {(abs($cx - $x) + abs($cy - $y)) / double($dbu) > $port_reach} {
+        continue
+      }
+      set miss 0.0
+      foreach scene {ss ff} {
+        set predicted [expr {[dict get $offset $scene] + [dict get $driver_arrival $candidate $scene] \
+          - [dict get $driver_arrival $from_net $scene]}]
+        set miss [expr {max($miss, abs($predicted))}]
+      }
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $candidate]
+      }
+    }
+    if {[lindex $best 1] ne "NULL"} {
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+      dict incr taken [lindex $best 1]
+      incr moves
+    }
+  }
+  estimate_parasitics -placement
+  return $moves
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  puts "cts: port round $round, [port_round] registers moved"
+}
+report_runtime "port registers"
 
 # ----------------------------------------------------------------------------
 # SRAM clock offset
@@ -105,33 +385,9 @@ estimate_parasitics -placement
 set macro_lead   30.0
 set macro_buffer BUFx12f_ASAP7_75t_L
 
-# Tree nets, found from the clock port through buffers and gates. Each is
-# tagged with its domain, the clock gate above it or "clk" where none is.
 set tree_nets {}
-set pending [list [list $clock_net clk]]
-while {[llength $pending]} {
-  lassign [lindex $pending 0] net domain
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    if {[string match BUF* $master]} {
-      set output [$inst findITerm Y]
-      set below  $domain
-    } elseif {[string match ICG* $master]} {
-      set output [$inst findITerm GCLK]
-      set below  [$inst getName]
-    } else {
-      continue
-    }
-    if {[$output getNet] ne "NULL"} {
-      lappend tree_nets [list [$output getNet] [get_pins [$inst getName]/[[$output getMTerm] getName]] [$inst getLocation] $below]
-      lappend pending [list [$output getNet] $below]
-    }
-  }
+dict for {net entry} [collect_tree $clock_net] {
+  lappend tree_nets [list $net [dict get $entry pin] [dict get $entry location] [dict get $entry domain]]
 }
 
 # The buffer stands at the pin, so its delay hardly changes with the net
@@ -248,7 +504,12 @@ repair_timing -setup -setup_margin 25
 report_runtime "setup repair"
 report_slacks "after setup repair"
 
-repair_timing -hold -hold_margin 10
+# The functional SDC holds scan_en low, which hides the shift paths into
+# the SI pins. It is freed for hold repair only, since its own paths to the
+# SE pins have a shift cycle of 10 ns and are no setup concern here.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
 report_runtime "hold repair"
 report_slacks "after hold repair"
 
@@ -294,9 +555,7 @@ puts "cts: clock_trunk rule on $trunks nets"
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Registers on port paths must lie within 5 percent of the period of the
-# mean arrival at each corner.
-set port_window [expr {0.05 * 909.0}]
+# Registers on port paths against the window, at each corner
 foreach scene {ss ff} {
   set mean [mean_clock_arrival clk $scene]
   set worst 0.0

@@ -100,6 +100,25 @@ foreach scene {ss ff} {
     [expr {[sta::total_negative_slack_scene_cmd $found min] * 1e12}]]
 }
 
+# Hold at FF on the SRAM inputs
+set macro_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      lappend macro_inputs $pin
+    }
+  }
+}
+sta::worst_slack_scene [sta::find_scene ff] min
+set macro_worst 1e9
+foreach pin $macro_inputs {
+  set slack [get_property $pin slack_min]
+  if {$slack ne "INF"} {
+    set macro_worst [expr {min($macro_worst, $slack)}]
+  }
+}
+puts [format "finish: SRAM inputs, worst hold %.1f ps over %d pins" $macro_worst [llength $macro_inputs]]
+
 # Register clock arrivals as the port budgets count them, midway between
 # early and late, with the SRAMs and clock gates left out
 lassign [::clock_arrival::measure clk] name registers means

@@ -1,7 +1,11 @@
 # ============================================================================
 # route.mk  Clock tree, routing and final views
 # ============================================================================
-# Read after flow/flow.mk, whose run_stage, COMMON and BUILD it uses.
+# Read after flow/flow.mk, whose run_stage, stamp, COMMON and BUILD it uses.
+# Detailed routing runs on ROUTE_THREADS threads. Its result depends on the
+# thread count, so the count is pinned like THREADS.
+ROUTE_THREADS ?= 12
+export ROUTE_THREADS
 
 .PHONY: cts route finish
 
@@ -9,21 +13,29 @@ cts:    $(BUILD)/5_cts.odb
 route:  $(BUILD)/6_route.odb
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
+$(STAMPS)/cts: FORCE
+	$(call stamp,flow/cts.tcl flow/corners.tcl $(COMMON))
+
+$(STAMPS)/route: FORCE
+	$(call stamp,flow/route.tcl flow/corners.tcl $(COMMON))
+
+$(STAMPS)/finish: FORCE
+	$(call stamp,flow/finish.tcl flow/stream_gds.py flow/corners.tcl $(COMMON))
+
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair at SS and FF
 # ----------------------------------------------------------------------------
-$(BUILD)/5_cts.odb: flow/cts.tcl flow/corners.tcl $(COMMON) $(BUILD)/4_place.odb
+$(BUILD)/5_cts.odb: $(STAMPS)/cts $(BUILD)/4_place.odb
 	$(call run_stage,5_cts,openroad -exit -no_init flow/cts.tcl)
 
 # ----------------------------------------------------------------------------
 # Global and detailed routing
 # ----------------------------------------------------------------------------
-$(BUILD)/6_route.odb: flow/route.tcl flow/corners.tcl $(COMMON) $(BUILD)/5_cts.odb
+$(BUILD)/6_route.odb: $(STAMPS)/route $(BUILD)/5_cts.odb
 	$(call run_stage,6_route,openroad -exit -no_init flow/route.tcl)
 
 # ----------------------------------------------------------------------------
 # Fill, final database, DEF, netlist and GDS
 # ----------------------------------------------------------------------------
-$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: flow/finish.tcl flow/stream_gds.py flow/corners.tcl \
-                                             $(COMMON) $(BUILD)/6_route.odb
+$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMPS)/finish $(BUILD)/6_route.odb
 	$(call run_stage,6_finish,openroad -exit -no_init flow/finish.tcl)

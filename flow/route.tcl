@@ -7,6 +7,7 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 load_design $build_dir/5_cts.odb
 
+
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
@@ -61,7 +62,10 @@ report_slacks "global route"
 # once more, and only the nets that changed are routed again.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+# As in the tree stage, scan_en is freed for hold repair only.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
@@ -85,8 +89,12 @@ write_guides $build_dir/route.guide
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The layers come from set_routing_layers above.
+# The layers come from set_routing_layers above. The router runs on its own
+# pinned thread count, and stops after 40 passes with whatever markers are
+# left, so that a design that does not converge still reaches sign-off.
+set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 12}]
 detailed_route \
+  -droute_end_iter      40 \
   -output_drc           $report_dir/route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
