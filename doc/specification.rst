@@ -217,6 +217,16 @@ Clock gates are ``psprx_clock_gate`` instances of the ICG cell, with the test en
 Scan uses 8 balanced chains, stitched by placement, from ``scan_in`` on the west edge to
 ``scan_out`` on the south edge. The reset synchronizer stays out of the chains.
 
+The clock tree is built from a BUFx16f root with BUFx12f LVT buffers, with clock wires estimated
+on M5. Where three or more leaf buffers on one tree net clock their registers more than 10 ps
+after the mean, they move to a new buffer at their centre fed from the net above. Each SRAM
+clock pin is taken off the tree before it is built and hung on its own buffer, on the ungated
+tree net that clocks it about 30 ps at SS ahead of the registers driving its inputs, which covers
+most of its hold at FF. Registers on port paths must lie within 45.5 ps (5% of the period) of
+the mean arrival at each corner. Tree nets that drive no register directly (trunks) are routed
+with double spacing at the minimum width, since ASAP7 forbids wires of twice the minimum width on
+M4 to M7.
+
 6 Timing budgets
 ================
 

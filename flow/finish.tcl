@@ -19,6 +19,26 @@ proc report_runtime {step} {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold-voltage swaps of the ECO
+# ----------------------------------------------------------------------------
+set channel [open $build_dir/6_eco_swaps.txt]
+set swap_count 0
+foreach line [split [string trim [read $channel]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "finish: no cell $name to swap"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  incr swap_count
+}
+close $channel
+puts "finish: $swap_count cells swapped by the ECO"
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 # Plain fillers only. The decap cells carry M1 shapes that can sit too close
@@ -72,7 +92,7 @@ report_runtime "GDS"
 # Picture
 # ----------------------------------------------------------------------------
 # The supply rails and straps would hide the signal wiring.
-save_image -width 1200 \
+save_image -width 600 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   [file normalize $report_dir/route.png]

@@ -7,10 +7,11 @@
 ROUTE_THREADS ?= 12
 export ROUTE_THREADS
 
-.PHONY: cts route finish
+.PHONY: cts route eco finish
 
 cts:    $(BUILD)/5_cts.odb
 route:  $(BUILD)/6_route.odb
+eco:    $(BUILD)/6_eco_swaps.txt
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 $(STAMPS)/cts: FORCE
@@ -18,6 +19,9 @@ $(STAMPS)/cts: FORCE
 
 $(STAMPS)/route: FORCE
 	$(call stamp,flow/route.tcl flow/corners.tcl $(COMMON))
+
+$(STAMPS)/eco: FORCE
+	$(call stamp,flow/eco.tcl flow/corners.tcl $(COMMON))
 
 $(STAMPS)/finish: FORCE
 	$(call stamp,flow/finish.tcl flow/stream_gds.py flow/corners.tcl $(COMMON))
@@ -35,7 +39,13 @@ $(BUILD)/6_route.odb: $(STAMPS)/route $(BUILD)/5_cts.odb
 	$(call run_stage,6_route,openroad -exit -no_init flow/route.tcl)
 
 # ----------------------------------------------------------------------------
-# Fill, final database, DEF, netlist and GDS
+# Threshold-voltage swaps on the routed database
 # ----------------------------------------------------------------------------
-$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMPS)/finish $(BUILD)/6_route.odb
+$(BUILD)/6_eco_swaps.txt: $(STAMPS)/eco $(BUILD)/6_route.odb
+	$(call run_stage,6_eco,openroad -exit -no_init flow/eco.tcl)
+
+# ----------------------------------------------------------------------------
+# Swaps, fill, final database, DEF, netlist and GDS
+# ----------------------------------------------------------------------------
+$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMPS)/finish $(BUILD)/6_route.odb $(BUILD)/6_eco_swaps.txt
 	$(call run_stage,6_finish,openroad -exit -no_init flow/finish.tcl)
