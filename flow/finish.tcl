@@ -39,6 +39,31 @@ close $channel
 puts "finish: $swap_count cells swapped by the ECO"
 
 # ----------------------------------------------------------------------------
+# Grid via spacing
+# ----------------------------------------------------------------------------
+# The grid's V6 arrays come from the power grid generator with their two
+# cuts 34 nm apart, and the deck wants 45 nm (V6.S.1-2-3). Each such via
+# definition gets 46 nm, with the M6 pad kept and the M7 pad 12 nm longer.
+set v6_minimum 46
+foreach via [$block getVias] {
+  if {![$via hasParams]} {
+    continue
+  }
+  set params [$via getViaParams]
+  if {[[$params getCutLayer] getName] ne "V6" || [$params getNumCutCols] < 2 || [$params getXCutSpacing] >= $v6_minimum} {
+    continue
+  }
+  set widen [expr {$v6_minimum - [$params getXCutSpacing]}]
+  if {$widen % 2 || [$params getXBottomEnclosure] < $widen / 2} {
+    error "finish: [$via getName] cannot take $v6_minimum nm between its cuts"
+  }
+  $params setXCutSpacing $v6_minimum
+  $params setXBottomEnclosure [expr {[$params getXBottomEnclosure] - $widen / 2}]
+  $via setViaParams $params
+  puts "finish: [$via getName] cuts now $v6_minimum nm apart"
+}
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 # Plain fillers only. The decap cells carry M1 shapes that can sit too close

@@ -38,6 +38,10 @@ Three fixes were tried on the same tree, and the third was kept.
      - 9.5
      - kept, six buffers, a second round was worse and undone
 
+The hold repair's own summary (RSZ-0032) reported 232 inserted buffers, which is wrong: the final
+netlist holds 6,466 cells named ``hold*``, and the stage's area grew 2.9%. The repair's worst
+endpoints were SI pins, since ``scan_en`` was free while it ran.
+
 The SRAM clock pins were then hung on their own buffers 27.0 to 46.9 ps ahead of the registers
 that drive them. After repair and legalization the stage reported the following figures
 (estimated parasitics).
@@ -56,7 +60,7 @@ that drive them. After repair and legalization the stage reported the following 
      - −0.1 ps (TNS −0.1 ps)
    * - Hold buffers
      - 8,423
-     - 232
+     - 6,466 (counted in the final netlist)
    * - Port registers from the mean, SS and FF
      - up to 58 ps, 59 outside 45.5 ps
      - up to 31.7 and 23.4 ps, none outside
