@@ -6,8 +6,14 @@ Runs
 ====
 
 Each run of the flow that decided something is listed in the following table, with its record
-where it has one. Slack is at SS in ``func`` with OCV and uncertainty, before the clock tree
-with an ideal clock. Area is standard-cell area; utilization is of the L-shaped core.
+where it has one. Slack is at SS in ``func`` with OCV and uncertainty, with an ideal clock
+before the tree and extracted parasitics in the sign-off runs. Area is standard-cell area.
+Utilization is of the L-shaped core up to p02, and sign-off's figure (cells, taps and macros over
+the square core) in f01 and f02.
+
+The RTL is frozen at commit ``b2c8c3a``. It has not changed since, and the sign-off runs f01 and
+f02 called for no RTL change. Every later RTL change gives its reason from a report, a review or
+a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +66,39 @@ with an ideal clock. Area is standard-cell area; utilization is of the L-shaped 
      - 15,983
      - 43% (square core)
      - ``c01_clock_tree_trial.rst``
+   * - c02
+     - ``677b843``
+     - tree, global route
+     - not counted
+     - −105.1 (−45.6 before repair)
+     - −1,377
+     - −7.3 (FF)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - ``c02_clock_tree.rst``
+   * - f01
+     - ``677b843``
+     - routed, sign-off
+     - 58,784 placed
+     - −82.6
+     - −736.7
+     - −6.9 (FF)
+     - 0
+     - 4,869 (V6.S.1-2-3)
+     - 8,606
+     - 42.2%
+     - ``f01_first_full_pass.rst``
+   * - f02
+     - ``0c64327``
+     - ECO, sign-off
+     - 58,784 placed
+     - +4.6
+     - 0
+     - +0.1 (FF)
+     - 0
+     - 0
+     - 8,606
+     - 42.2%
+     - ``f01_first_full_pass.rst``, figures in ``signoff.csv``
