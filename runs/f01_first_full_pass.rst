@@ -53,6 +53,58 @@ picoseconds.
      - +1.5
      - +1.5
 
+The worst paths of f02 by mode and corner are listed in the following table (slack in ps, TNS
+0 throughout). Every worst hold path is a register's QN straight into another's SI pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Worst setup path
+     - Hold
+     - Worst hold path
+   * - func
+     - SS
+     - +4.6
+     - ``key.sub_word[17]_reg`` to ``key.packet_key[18]_reg``
+     - +4.0
+     - ``header.vc_q[57]_reg`` to ``config_unit.epoch[0].master_key_q[238]_reg/SI``
+   * - func
+     - TT
+     - +123.3
+     - ``m_axis_tready`` to ``egress.skid_data[23]_reg``
+     - +3.0
+     - same
+   * - func
+     - FF
+     - +173.7
+     - ``m_axis_tready`` to ``egress.skid_data[23]_reg``
+     - +0.1
+     - same
+   * - shift
+     - SS
+     - +5,521
+     - ``s_axis_tvalid`` to ``header.tready_q_reg``
+     - +4.0
+     - same
+   * - shift
+     - TT
+     - +5,669
+     - ``s_axis_tvalid`` to ``header.tready_q_reg``
+     - +3.0
+     - same
+   * - shift
+     - FF
+     - +5,720
+     - ``m_axis_tready`` to ``egress.skid_data[23]_reg``
+     - +0.1
+     - same
+
+Recovery on the reset synchronizer (``rst_n``, bounded by its own maximum delay) has +98.2 ps
+at SS. Sign-off's antenna check does not apply, since the kit states no antenna rules.
+
 The worst setup path of f01 runs from ``ghash.add_hash_q_reg`` through a GHASH digit bit to
 ``ghash.accumulator_q[119]_reg``. The worst hold paths ran from one register's QN straight into
 the next register's SI pin (``egress.skid_data[51]_reg`` to ``egress.skid_data[72]_reg``), in

@@ -18,7 +18,7 @@ listed in `runs/runs.rst`; f01 is the same layout before the ECO.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 909 ps, setup met | +4.6 ps in `func` (+99.2 ps in `shift`), extracted | f02 |
+| Clock at SS, 0.63 V, 100 C | 909 ps, setup met | +4.6 ps in `func` (+5.52 ns in `shift`), extracted | f02 |
 | Hold at FF, both modes | met | +0.1 ps | f02 |
 | Size | about 50,000 cells | 50,700 synthesized, 58,784 placed | f02 |
 | Round units | 1 to 3, nearest 50,000 cells | 1 | r01 |
