@@ -171,6 +171,12 @@ utilization 47.9% at floorplan, 8 chains of 1,107 and 1,108 flops) and ``tests/s
 (every chain shifts a pattern to ``scan_out``) pass. ``tests/four_state.py`` (21 passed) and
 ``tests/key_bound.py`` (worst 37 cycles against 72) ran on the same RTL in this session.
 
+``make signoff`` at commit ``9999aa0`` found the layout of f02 up to date in ``build/psprx`` and
+ran the sign-off command and the own checks again. The verdict was SIGNOFF OPEN with 27 checks
+passed (the run's figures lay within 2% of ``runs/signoff.csv``) and ``clocks`` and
+``electrical`` open, and every own check passed (four-state 21 of 21, key bound 4 of 4, floorplan
+rules, scan flush 9 of 9). The sign-off run took 44 minutes at ``-j 4``.
+
 What is open
 ------------
 

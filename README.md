@@ -14,7 +14,9 @@ SRAM macros.
 The figures below come from run f02 at commit `0c64327`: `make finish` (`THREADS` = 4,
 `ROUTE_THREADS` = 12) and `signoff run signoff/psprx.toml` in both modes on the routed, filled
 GDS, whose verdict is SIGNOFF OPEN (26 checks passed, `clocks` and `electrical` open). Runs are
-listed in `runs/runs.rst`; f01 is the same layout before the ECO.
+listed in `runs/runs.rst`; f01 is the same layout before the ECO. `make signoff` at commit
+`9999aa0` found that layout up to date and repeated the run: SIGNOFF OPEN with 27 checks passed
+(the figures now compared with `runs/signoff.csv`), and the project's own checks passed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
