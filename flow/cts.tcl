@@ -290,6 +290,64 @@ report_spread "balanced"
 report_runtime "branch balancing"
 
 # ----------------------------------------------------------------------------
+# Far registers
+# ----------------------------------------------------------------------------
+# A leaf net can reach a few registers that the placer put far from the
+# others: two key.capture registers 40 um away from their leaf buffer had
+# 63 ps of clock slew at TT in run f01, against 60 ps. Registers more than
+# 30 um from their leaf buffer move to a new buffer at their centre, fed
+# from the net above.
+set far_reach 30.0
+set far_count 0
+dict for {net entry} [collect_tree $clock_net] {
+  set driver [dict get $entry inst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [dict get $entry location] dx dy
+  set far {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm getIoType] ne "INPUT" || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    incr sinks
+    lassign [$inst getLocation] x y
+    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $far_reach} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far] || [llength $far] == $sinks} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  incr far_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $split_buffer] clkbuf_far_$far_count]
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block clknet_far_$far_count]
+  $new_net setSigType CLOCK
+  [$buffer findITerm Y] connect $new_net
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  puts "cts: [llength $far] of $sinks registers on [$net getName] moved to clkbuf_far_$far_count"
+}
+estimate_parasitics -placement
+report_spread "far registers"
+report_runtime "far registers"
+
+# ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
 # Registers on port paths must lie within 5 percent of the period (45.5 ps)

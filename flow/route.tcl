@@ -61,6 +61,10 @@ report_slacks "global route"
 # The routes replace the placement estimate, so setup and hold are repaired
 # once more, and only the nets that changed are routed again.
 global_route -start_incremental
+
+# Slew and capacitance first. After routing, the GHASH digit nets of 128
+# loads each drove 41 pins over Liberty's 320 ps slew (run f01).
+repair_design
 repair_timing -setup -setup_margin 5
 # As in the tree stage, scan_en is freed for hold repair only.
 unset_case_analysis [get_ports scan_en]
