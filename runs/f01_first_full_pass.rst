@@ -189,3 +189,43 @@ What is open
 - Detailed routing takes two hours. The grid's via stacks from M2 to M9 on every rail, every
   5.4 µm per net, block M3 to M7 at each stack, and the placement leaves the north-west and the
   centre densest. Both are the first things to change in the next floorplan.
+
+After f02
+---------
+
+A buffer ECO was tried on the routed database of f01 with the ECO's swaps applied: four slew
+buffers from ``repair_design``, a buffer for the two slow clock pins and 126 hold buffers, with
+the global routes rebuilt so that every net had guides. The router then started over every net,
+at the pace of the full detailed route, and stopped after 20% of its first pass with DRT-1231 on
+a pin that no change had touched (``key.key_low[84]_reg/SE``). A buffer ECO therefore costs about
+a full detailed route on this block, and the two open items go into the tree and route stages of
+the next full run instead.
+
+At commit ``da89790`` the tree stage moves registers that lie more than 30 µm from their leaf
+buffer to a buffer of their own (14 buffers, among them the two ``key.capture`` registers), and
+the route stage runs ``repair_design`` on the global routes before timing repair. These scripts
+were run on the placement of p02 to global routing only (``THREADS`` = 4), with the figures in
+the following table. They have not been routed in detail yet, so the layout of f02 does not have
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - c02
+     - ``da89790``
+   * - Setup at SS, legalized after the tree
+     - +3.6 ps
+     - +3.6 ps
+   * - Port registers from the mean, SS and FF
+     - 31.7 and 23.4 ps
+     - 31.1 and 23.0 ps
+   * - Setup at SS on the global routes, before repair
+     - −45.6 ps
+     - −42.7 ps
+   * - Setup at SS after repair and reroute
+     - −105.1 ps (TNS −1,377 ps)
+     - −19.3 ps (TNS −128.5 ps)
+   * - Hold at FF after repair and reroute
+     - −7.3 ps
+     - −7.3 ps (TNS −18.9 ps)

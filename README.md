@@ -55,6 +55,12 @@ D1), which misses the stated rates because each bank holds one packet; the Vt re
 the hand-off views. Hold at FF is met by 0.1 ps only. Detailed routing takes two hours on 12
 threads. So the block is not signed off.
 
+At commit `da89790` the tree stage gives far registers a clock buffer of their own and the route
+stage runs `repair_design` on the global routes, which answer the two open items. Those scripts
+have been run to global routing only (setup at SS −19.3 ps after repair, against −105.1 ps in
+c02), so `make signoff` at that commit reroutes the block (about two and a half hours) and its
+result is not yet known. The figures above are from the layout of `0c64327`.
+
 The design is flat, so no flat timing across a hierarchy is needed. The SDC sets no slew limit on
 clock paths (`set_max_transition -clock_path`), so no project script reads clock-path slew;
 sign-off's own clock-pin check applies.
