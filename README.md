@@ -34,7 +34,7 @@ listed in `runs/runs.rst`; f01 is the same layout before the ECO. `make signoff`
 | Slew | Liberty's 320 ps | 41 pins over at SS, worst 427.8 ps | f02, open |
 | Power on the workload | | 54.0 mW (37.5 mW in the SRAMs) | f02 |
 | Static IR drop | 3% per rail | 0.83% (5.8 mV) | f02 |
-| DRC, LVS | clean | clean (LVS traces metal to the cells' pins) | f02 |
+| DRC, LVS | clean | no judged DRC marker (49,210 in rules that stock blocks break too); LVS traces metal to the cells' pins | f02 |
 | Coverage | 90% of lines and branches | 99.5% and 99.2% | f02 |
 | Vt mix after recovery | SLVT at most 28%, RVT at least 33% | not run yet (placed: SLVT 9.4%, RVT 66.3%) | p01 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN | f02 |
@@ -56,7 +56,7 @@ the hand-off views. Hold at FF is met by 0.1 ps only. Detailed routing takes two
 threads. So the block is not signed off.
 
 At commit `da89790` the tree stage gives far registers a clock buffer of their own and the route
-stage runs `repair_design` on the global routes, which answer the two open items. Those scripts
+stage runs `repair_design` on the global routes, aimed at the two open items. Those scripts
 have been run to global routing only (setup at SS −19.3 ps after repair, against −105.1 ps in
 c02), so `make signoff` at that commit reroutes the block (about two and a half hours) and its
 result is not yet known. The figures above are from the layout of `0c64327`.
