@@ -36,7 +36,7 @@ listed in `runs/runs.rst`; f01 is the same layout before the ECO. `make signoff`
 | Static IR drop | 3% per rail | 0.83% (5.8 mV) | f02 |
 | DRC, LVS | clean | no judged DRC marker (49,210 in rules that stock blocks break too); LVS traces metal to the cells' pins | f02 |
 | Coverage | 90% of lines and branches | 99.5% and 99.2% | f02 |
-| Vt mix after recovery | SLVT at most 28%, RVT at least 33% | not run yet (placed: SLVT 9.4%, RVT 66.3%) | p01 |
+| Vt mix after recovery | SLVT at most 28%, RVT at least 33% | not run yet (final: SLVT 10.5%, RVT 67.3% of cells by count) | f02 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN | f02 |
 
 ## Closed and open
