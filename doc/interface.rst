@@ -246,11 +246,20 @@ requests meet on one resource, as listed in the following table.
    * - Counter read against drops in flight
      - The response counts every packet ahead of the read and none behind it, and leaves ahead of
        every later egress packet
-   * - Bank allocation
-     - Packets take the four banks in strict rotation. A data packet's first beat is accepted only
-       when the next bank is free and the key unit is idle
+   * - Slots and banks
+     - Packets take the eight packet slots in arrival order. A data packet's first beat is
+       accepted only when the next slot and an entry of the hash key pool are free and the key
+       unit is idle. Beats 1 to 3 are then accepted. A short packet (``tlast`` within the first
+       four beats) goes into the open short bank, or into a free bank that becomes the open short
+       bank. A longer packet takes a free bank to itself, and its beat 4 is accepted only then.
+       While no slot or no bank that fits is free, ``s_axis_tready`` stays low and the beats
+       already taken are held
+   * - Header write and pass reads on one bank
+     - The port is granted in the order header write, decrypt read, hash read. A refused read
+       is repeated, so the outcome at the ports does not depend on the meeting
    * - Egress back-pressure
-     - ``m_axis_tready`` low stops the egress. Packets wait in the banks, and once all four are
+     - ``m_axis_tready`` low stops the egress. Packets wait in their slots, up to eight while
+       short ones share banks and up to four longer ones, and once the slots or the banks are
        full ``s_axis_tready`` stays low. Nothing is lost or reordered
 
 6 Reset
@@ -259,16 +268,18 @@ requests meet on one resource, as listed in the following table.
 ``rst_n`` must be held low for at least 2 rising edges of ``clk``. While it is low, and from the
 moment it falls, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, so no beat transfers on either
 stream. Both streams take ``rst_n`` as their ARESETn, so a packet cut by reset is lost on both
-sides. Reset clears every bank, both master key epochs, all 256 cookie entries and the drop
-counters. Counting the first rising edge at which ``rst_n`` is sampled high as edge 1,
-``s_axis_tready`` is 1 after edge 3, so the first ingress beat can transfer at edge 4.
+sides. Reset frees every packet slot and every bank, and clears both master key epochs, all 256
+cookie entries and the drop counters. Counting the first rising edge at which ``rst_n`` is
+sampled high as edge 1, ``s_axis_tready`` is 1 after edge 3, so the first ingress beat can
+transfer at edge 4.
 
 7 Rates
 =======
 
 The sustained rates with one round unit (``ROUND_UNITS`` = 1) are listed in the following
-table, with the egress always ready. They are measured by the testbench. Each further round
-unit up to two halves the block bound.
+table, with the egress always ready. They are measured by the testbench in cycles per egress
+payload block, or per packet for the packet rate. Each further round unit up to two halves the
+block bound.
 
 .. list-table::
    :header-rows: 1
@@ -284,9 +295,20 @@ unit up to two halves the block bound.
      - 72 cycles per packet
      - ``packet_cycles``
    * - One 4,096-byte packet and three 41-byte packets, repeated
-     - not met (stated limit)
+     - 10.72
      - ``mixed_block_cycles``
+   * - One 4,096-byte packet and six short ones (41 and 64 bytes in turn), repeated
+     - 11.30
+     - ``six_short_block_cycles``
+   * - One 4,096-byte, one 41-byte and two 65-byte packets, repeated
+     - not met (stated limit)
+     - ``three_bank_block_cycles``
 
 The block rate holds while the hash pass of a packet, 4(A+C+1) cycles plus a restart of at most
 3, fits within the decrypt pass of the one ahead, 10 cycles per egress payload block, with A the
-AAD blocks and C the ciphertext blocks.
+AAD blocks and C the ciphertext blocks. Between two large packets it also needs the packets in
+between to hold at most two banks. Each packet of more than four beats holds one, and the short
+packets of the gap together hold one. The rates therefore hold for up to six short packets, up
+to two longer ones, or one longer packet with any number of short ones up to the slots. The
+bound of a mixed group is that of the block and packet rates together, for example
+(254 × 10 + 3 × 72) / 257 = 10.72 for the first group above.

@@ -58,8 +58,8 @@ The units are listed in the following table. Each sits in its own file under ``r
    * - Module
      - Function
    * - ``psprx_header``
-     - Parses the PSP header, checks the packet, looks up the cookie, realigns the ciphertext into
-       a bank and decodes configuration packets
+     - Parses the PSP header, checks the packet, looks up the cookie, places the packet in a bank,
+       realigns the ciphertext into it and decodes configuration packets
    * - ``psprx_key``
      - One AES round per cycle with AES-256 and AES-128 key expansion on the fly. Derives K, the
        hash key H and the tag mask, and the CMAC subkey K1 when a master key is written
@@ -68,8 +68,8 @@ The units are listed in the following table. Each sits in its own file under ``r
    * - ``psprx_ghash``
      - GHASH, 32 bits of the running block per cycle
    * - ``psprx_buffer``
-     - Bank allocation, bank contexts, hash pass, tag and cookie decision, keystream order and
-       decrypt pass
+     - Packet slots and pool, bank placement and port grant, hash pass, tag and cookie decision,
+       keystream order and decrypt pass
    * - ``psprx_egress``
      - Repacks the payload into beats, adds configuration responses, skid buffer
    * - ``psprx_config``
@@ -88,26 +88,157 @@ NIC carries sixteen engines in place of eight.
 ---------------
 
 The header unit accepts one beat per cycle. A data packet's first beat is accepted only when the
-next bank in rotation is free and the key unit is idle. The header writes the AAD into bank
-words from word 0, with its last word zero-padded, and then the ciphertext, rotated by 32-bit
-lanes so that every ciphertext block starts a bank word. Writes lag the stream by up to two beats
-so that the ICV, whose position is known only at ``tlast``, goes into the bank context and never
-into the bank. The AAD words plus the ciphertext words never exceed ⌈(L−16)/16⌉+1 ≤ 256, so
-every legal packet fits one bank. The cookie table is read with the VF of the first beat and
-compared with the VC of the second.
-
-The key unit starts in the cycle after the first beat is accepted. It runs 14 AES-256 rounds for
-K, then 10 AES-128 rounds for H and 10 for the mask, so the three are ready well inside the bound
-of 72 cycles. A concurrent assertion in the key unit (``key_bound``) checks the bound in every
+next packet slot and the next pool entry are free and the key unit is idle, and the packet takes
+the slot and the entry with that beat (section 3.3). The key unit starts in the cycle after the
+first beat is accepted. It runs 14 AES-256 rounds for K, then 10 AES-128 rounds for H and 10 for
+the mask, so the three are ready well inside the bound of 72 cycles. Its result carries the slot
+number, and a concurrent assertion in the key unit (``key_bound``) checks the bound in every
 simulation.
 
-The four banks rotate through write, wait for the key, hash pass and decrypt pass. The hash pass
-feeds the AAD blocks, the ciphertext blocks and the length block to GHASH, 4 cycles a block, and
-compares the tag with the ICV. The decrypt pass sends the clear AAD bytes after the VC, then the
-ciphertext XOR the keystream, to the egress unit. A bank is freed once its packet has left or has
-been dropped.
+A packet is short when ``tlast`` comes within its first four beats (L ≤ 64 bytes), so that its
+AAD and ciphertext take at most four bank words. The header decides at the last beat or at beat
+3, whichever comes first, and asks for a bank in the next cycle (section 3.4). Beats 1 to 3 are
+accepted before the decision. Beat 4 of a longer packet waits until the packet has its bank and
+its first words are being written.
 
-3.3 Keystream
+The header writes the AAD from the packet's start word, with its last word zero-padded, and then
+the ciphertext, rotated by 32-bit lanes so that every ciphertext block starts a bank word. The
+words of beats 1 to 3 are written from registers once the packet is placed: word 0 from the
+header fields, word 1 from beat 1, and the word of beat 3 from beats 1 and 2. From beat 4 on,
+writes lag the stream by up to two beats so that the ICV, whose position is known only at
+``tlast``, goes into the pool and never into the bank. A short packet also writes its last word
+from registers. The AAD words plus the ciphertext words never exceed ⌈(L−16)/16⌉+1, which is at
+most 256 for a legal packet and at most 4 for a short one. The cookie table is read with the VF
+of the first beat and compared with the VC of the second.
+
+The hash pass takes the packets in arrival order once they are written and keyed. It feeds the
+AAD blocks, the ciphertext blocks and the length block to GHASH, 4 cycles a block, compares the
+tag with the ICV and gives the pool entry back. The decrypt pass, also in arrival order, sends
+the clear AAD bytes after the VC, then the ciphertext XOR the keystream, to the egress unit. A
+slot is freed once its packet has left or has been dropped.
+
+3.3 Packet slots and pool
+-------------------------
+
+The eight packet slots are used as a ring in arrival order. A slot holds what a packet needs
+until it leaves, as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - Field
+     - Bits
+     - Loaded
+   * - SPI and IV
+     - 96
+     - At the end of the packet
+   * - VF and NH
+     - 16
+     - At the end of the packet
+   * - CO and ciphertext length
+     - 18
+     - At the end of the packet
+   * - Malformed, master key loaded, cookie match
+     - 3
+     - At the end of the packet
+   * - Packet key K
+     - 128
+     - When the key unit finishes
+   * - Bank and start word (in units of four words)
+     - 8
+     - At placement
+   * - Pool entry
+     - 1
+     - At the first beat
+   * - State, key in, keystream scheduled, placed, tag result, drop reason
+     - 8
+     - As the packet moves on
+
+The word counts of the passes are derived from CO and the ciphertext length where they are used,
+and are not stored. The hash key H, the tag mask and the ICV (384 bits) are needed only until the
+hash pass decides, so they sit in a pool of two entries instead. An entry is taken with the slot
+at the first beat, so the key unit can always store its result and the key bound is unchanged.
+It is given back when the hash pass decides, which happens in arrival order, so the pool is a
+ring as well. The slots and the pool hold 2,992 flip-flops, against 2,692 in the four bank
+contexts of the frozen design.
+
+Two entries are enough because the hash pass takes one packet at a time. One entry serves the
+packet being hashed, and the other lets the packet behind it be written and keyed meanwhile. A
+third entry would only let one more packet be written earlier, and the hash pass would still
+take it after the two ahead. At the packet rate an entry is held for about 60 cycles (37 for the
+key and about 20 for the hash pass of a 41-byte packet) while packets start every 37 cycles.
+Behind a 4,096-byte packet an entry is held for about 1,300 cycles while that packet is written
+and hashed, and the short packets behind it wait for the entry, but they are written and hashed
+long before the decrypt pass ahead of them ends.
+
+3.4 Bank placement
+------------------
+
+Packets are placed in banks by the rules in the following table. The free bank taken is the one
+with the lowest number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Packet and banks
+     - Placement
+   * - Short, open short bank
+     - At the open bank's fill pointer, which then moves on by four words
+   * - Short, no open short bank
+     - At word 0 of a free bank, which becomes the open short bank
+   * - Longer than four beats
+     - At word 0 of a free bank, which it holds alone
+   * - No bank that fits
+     - The header holds the beats it has, with ``s_axis_tready`` low, until one is freed
+
+A short packet takes four words whatever its length, so the open short bank takes 64 short
+packets. It is closed when its last four words are taken, and also when no live packet is
+placed in it, that is, once its last packet has left or been dropped while no packet is being
+written into it. A bank is free when no live packet is placed in it and it is not the open short
+bank. A dropped packet frees its slot as one that leaves does, so a dropped short packet in a
+shared bank gives the bank back once the other packets in it are gone. The wait for a bank always
+ends, because every packet that holds a bank is older than the one that waits, and the decrypt
+pass frees them in order.
+
+3.5 Bank port
+-------------
+
+Each bank has one port. In the open short bank the header's write, the decrypt pass's read and
+the hash pass's read can fall in one cycle, and the port is granted in fixed order: the header's
+write, then the decrypt read, then the hash read. A refused read stays at issue in its own pass
+and asks again in the next cycle. Each pass has its own read pipeline, and a read enters it only
+when granted, so no pass ever takes another's word from a bank's read register. The header's
+write is never refused, because beats arrive at up to one a cycle. The hash pass needs one word
+every 4 cycles and the decrypt pass one every 10, and a short packet writes at most four words,
+so both passes absorb the wait.
+
+The requests and grants are visible in ``psprx_buffer`` under the names listed in the following
+table. Each is four bits wide, one bit for each bank, and is asserted in the cycle of the request
+or grant. An assertion in ``psprx_buffer`` (``one_access``) checks in every simulation that at
+most one granted access reaches a bank in a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Signal
+     - Asserted for bank b
+   * - ``bank_write_request``
+     - The header writes a word into bank b
+   * - ``bank_decrypt_request``
+     - The decrypt pass asks to read bank b
+   * - ``bank_hash_request``
+     - The hash pass asks to read bank b
+   * - ``bank_write_grant``
+     - Equal to ``bank_write_request``
+   * - ``bank_decrypt_grant``
+     - ``bank_decrypt_request`` without ``bank_write_request``
+   * - ``bank_hash_grant``
+     - ``bank_hash_request`` with neither of the other two requests
+
+3.6 Keystream
 -------------
 
 Each round unit produces one keystream block every 10 cycles (12.8 bits a cycle), with the
@@ -117,7 +248,7 @@ length. Keystream block i of a packet (i ≥ 1) is AES-128(K, SPI ‖ IV ‖ i+1
 keystream ahead of the tag decision into a two-block buffer each, because the keystream does not
 depend on it. The decrypt pass discards the keystream of a dropped packet.
 
-3.4 Cycle budgets
+3.7 Cycle budgets
 -----------------
 
 The hash pass of a packet runs during the decrypt pass of the one ahead. With N = 10 /
@@ -130,18 +261,47 @@ that the hash pass needs to restart. With CO = 2 this holds from 3 ciphertext bl
 round unit, and from 15 at two. Shorter packets are bound by the packet rate instead.
 
 The packet rate is bound by the key unit, which takes a new packet every 37 cycles or so, against
-the 72 cycles of the target.
+the 72 cycles of the target. Placement adds cycles in the header that this hides. A longer
+packet's beat 4 comes at least five cycles after beat 3, and a short packet is handed to the
+buffer four cycles later than it would be if its words were written from the stream.
 
-3.5 Stated limit
-----------------
+3.8 Rates with mixed sizes
+--------------------------
 
-Each packet is held in one bank, and a bank holds one packet. Because packets leave in order,
-three small packets behind a 4,096-byte packet hold every bank, and the next large packet waits
-until the first has left. Repeating one 4,096-byte packet and three 41-byte packets then takes
-14.8 cycles a payload block at one round unit, against 10.7 that the block and packet rates allow
-together ((254 × 10 + 3 × 72) / 257). The testbench prints the rate of this mix as
-``mixed_block_cycles``. The stated rates hold for packets of similar size
-and for up to two small packets between large ones.
+Packets leave in arrival order, so the packets between two large ones hold their banks until the
+first large one has left. The next large packet is written and hashed while the first is
+decrypted only if it finds a free bank, which needs the packets between the two to hold at most
+two banks. A packet of more than four beats holds a bank of its own, and the short packets of a
+gap count together as one holder, because they share the open short bank. The block and packet
+rates therefore hold while at most two holders come between large packets: up to six short
+packets (the slots hold both large packets and six between them), or up to two longer packets,
+or one longer packet with any number of short ones up to the slots. A gap with three holders,
+such as one 41-byte and two 65-byte packets behind a 4,096-byte one, makes the next large packet
+wait for the first to leave, and is a stated limit.
+
+The testbench measures the cases in the following table, at one round unit, in cycles per
+egress payload block. The bound is that of the block and packet rates together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Traffic, repeated
+     - Figure
+     - Bound
+     - Measured
+   * - One 4,096-byte and three 41-byte packets
+     - ``mixed_block_cycles``
+     - 10.72
+     - 10.00
+   * - One 4,096-byte packet and six short ones (41 and 64 bytes in turn)
+     - ``six_short_block_cycles``
+     - 11.30
+     - 10.00
+   * - One 4,096-byte, one 41-byte and two 65-byte packets
+     - ``three_bank_block_cycles``
+     - 10.64 (stated limit)
+     - 14.71
 
 4 Memories
 ==========
@@ -169,11 +329,12 @@ typical only, so timing derates them by 10% and every figure that rests on them 
      - 16.72 × 42.0
      - 2 mW
 
-Each macro is single port. Its read data is undefined after a cycle without ``ce_in``, so it is
-registered in the wrapper only in the cycle after a read, which gives a read latency of two
-cycles. The platform's behavioural model ORs each write into the old word. Every simulation of
-the project binds an overwrite model of each macro under the macro's name
-(``tb/models/``).
+A packet of more than four beats takes a bank to itself from word 0, and short packets share
+the open short bank in regions of four words (section 3.4). Each macro is single port. Its read
+data is undefined after a cycle without ``ce_in``, so it is registered in the wrapper only in the
+cycle after a read, which gives a read latency of two cycles. The platform's behavioural model
+ORs each write into the old word. Every simulation of the project binds an overwrite model of
+each macro under the macro's name (``tb/models/``).
 
 5 Clocks, reset and modes
 =========================
@@ -213,9 +374,9 @@ edge. The first ingress beat can transfer at the fourth rising edge after releas
 interface, section 6).
 
 Clock gates are ``psprx_clock_gate`` instances of the ICG cell, with the test enable tied to
-``scan_en``. They gate each bank context, the master keys, the round units and GHASH when idle.
-Scan uses 8 balanced chains, stitched by placement, from ``scan_in`` on the west edge to
-``scan_out`` on the south edge. The reset synchronizer stays out of the chains.
+``scan_en``. They gate each packet slot and pool entry, the master keys, the round units and
+GHASH when idle. Scan uses 8 balanced chains, stitched by placement, from ``scan_in`` on the west
+edge to ``scan_out`` on the south edge. The reset synchronizer stays out of the chains.
 
 The clock tree is built from a BUFx16f root with BUFx12f LVT buffers, with clock wires estimated
 on M5. Where three or more leaf buffers on one tree net clock their registers more than 10 ps
@@ -243,31 +404,45 @@ the mean clock arrival at the registers.
 
 The outline is a square of side W less the north-east notch of 0.4 W by 0.45 H, which the NIC
 keeps for the transmit engine's key cache. The notch is a hard placement blockage and a routing
-obstruction on every layer, has no rows, and carries no pins and no straps. The side is the
-smallest multiple of the row height at which the standard cells (with scan flops) and the macros
-fill no more than 48% of the L-shaped core, with a 2.16 µm margin between die and core. The
-margin is a multiple of both the row height and the M4 pitch, so that a macro flush with the core
-has its pins on track. The figures of the trial run (``flow/floorplan.tcl``, run ``p01``) are
-listed in the following table.
+obstruction on every layer, has no rows, and carries no pins and no straps. The side was fixed at
+RTL freeze at 193.05 µm (715 rows), where the standard cells (with scan flops) and the macros of
+the frozen RTL filled 47.9% of the L-shaped core, and the chip's floorplan is built around it.
+Utilization therefore follows the netlist, and must stay within 45% to 52%. The core has a
+2.16 µm margin between die and core, a multiple of both the row height and the M4 pitch, so that
+a macro flush with the core has its pins on track. The figures of ``flow/floorplan.tcl`` for the
+frozen RTL and for the RTL with packet slots are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Quantity
-     - Value
+     - Frozen RTL
+     - Packet slots
    * - Die
+     - 193.05 × 193.05 µm
      - 193.05 × 193.05 µm
    * - Notch
      - from (115.83, 106.11) µm to the north-east corner
+     - the same
    * - L-shaped core area
      - 29,261 µm²
+     - 29,261 µm²
+   * - Cells after synthesis
+     - 50,705
+     - 54,921
+   * - Flip-flops
+     - 8,861
+     - 9,530
    * - Standard cells after scan swap
      - 7,703 µm²
+     - 8,297 µm²
    * - Macros
+     - 6,320 µm²
      - 6,320 µm²
    * - Utilization at floorplan
      - 47.9%
+     - 50.0%
 
 The data flow runs from the west edge through the banks to the south edge. The pins and macros
 are placed by script from the die read back from the database, as listed in the following

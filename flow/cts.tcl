@@ -550,14 +550,22 @@ dict for {pin offset} $macro_offsets {
 }
 report_runtime "SRAM clock offset"
 
+# ----------------------------------------------------------------------------
+# Scan chains by leaf group
+# ----------------------------------------------------------------------------
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+report_runtime "scan restitch"
+
 report_slacks "after the tree"
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Setup is repaired at SS and hold at FF. The setup margin covers the 20 to
-# 40 ps that global routing takes back, and the hold margin the few
-# picoseconds by which sign-off's extraction differs.
+# 40 ps that global routing takes back. The hold margin of 10 ps covers the
+# few picoseconds by which sign-off's extraction differs, which left run f02
+# at +0.1 ps with a margin of 5.
 repair_timing -setup -setup_margin 25
 report_runtime "setup repair"
 report_slacks "after setup repair"
@@ -566,7 +574,7 @@ report_slacks "after setup repair"
 # the SI pins. It is freed for hold repair only, since its own paths to the
 # SE pins have a shift cycle of 10 ns and are no setup concern here.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 report_runtime "hold repair"
 report_slacks "after hold repair"

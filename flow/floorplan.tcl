@@ -34,7 +34,6 @@ foreach inst [$block getInsts] {
 # the transmit engine's key cache. W = H, because the west and south edges
 # carry about the same number of pins and both the bank row (107 um) and
 # the bank height (84 um) fit a square of this size with room to spare.
-set utilization   0.48
 set notch_width   0.40
 set notch_height  0.45
 
@@ -45,15 +44,16 @@ set site_width    0.054
 set core_margin   2.16
 set macro_grid    2.16
 
-# Grow the square in row steps until the L's core is at 48 percent.
+# The outline was fixed at RTL freeze, when a square of 193.05 um (715 rows)
+# held the L's core at 48 percent, and the chip's floorplan is built around
+# it. The die is no longer sized from the cell area: utilization follows the
+# netlist and is reported below.
+set side 193.05
+
 proc l_core_area {side margin notch_width notch_height} {
   set core [expr {($side - 2 * $margin) ** 2}]
   set notch [expr {($notch_width * $side - $margin) * ($notch_height * $side - $margin)}]
   return [expr {$core - $notch}]
-}
-set side [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization / (1 - $notch_width * $notch_height)) / $row_height) * $row_height}]
-while {($cell_area + $macro_area) / [l_core_area $side $core_margin $notch_width $notch_height] > $utilization} {
-  set side [expr {$side + $row_height}]
 }
 set die_width  $side
 set die_height $side

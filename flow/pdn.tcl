@@ -25,8 +25,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M9 straps under 0.5 um keep the minimum spacing, so they run to within
-# 0.04 um of the notch and feed the rows along its south edge.
-add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 2.22 -pitch 5.4 -offset 2.0
+# 0.04 um of the notch and feed the rows along its south edge. Each strap
+# drops a via stack onto every rail of its net, so the strap pitch sets the
+# stack pitch along a rail. At 5.4 um a net (run f02) the stacks blocked
+# tracks near every row edge while the drop was 0.83%, far inside the
+# budget derived in the specification, so the pitch is 10.8 um a net.
+add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 4.92 -pitch 10.8 -offset 2.0
 
 # M8 runs parallel to the rails, and a rail under an M8 strap can no longer
 # be reached from M9. The straps are therefore 0.144 um wide and centred

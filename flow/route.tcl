@@ -64,15 +64,20 @@ global_route -start_incremental
 
 # Slew and capacitance first. After routing, the GHASH digit nets of 128
 # loads each drove 41 pins over Liberty's 320 ps slew (run f01).
+# The margins of 10 ps keep sign-off on extracted parasitics clear of the
+# edge: run f02 met hold at FF by 0.1 ps after a repair to 5 ps.
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 10
 # As in the tree stage, scan_en is freed for hold repair only.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+# The reroute of the repaired nets needs the same congestion passes as the
+# first global route: with the default, run g01 ended with overflow here.
+global_route -end_incremental -congestion_iterations 100 \
+  -congestion_report_file $report_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_runtime "repair"
 report_slacks "repair"
@@ -89,6 +94,14 @@ if {[check_antennas -report_file $report_dir/antenna_global.rpt]} {
 report_runtime "antennas"
 
 write_guides $build_dir/route.guide
+
+# A trial of placement or tree changes stops here and is judged on the
+# global routes, before two hours of detailed routing.
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
+  write_db $build_dir/6_groute.odb
+  report_runtime "route stage, global only"
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -45,44 +45,49 @@ module psprx
   // Interconnect
   // ==========================================================================
   // Header to buffer
-  logic         alloc_ready;
-  logic [1:0]   alloc_bank;
-  logic         pkt_start;
-  logic         wr_valid;
-  logic [1:0]   wr_bank;
-  logic [7:0]   wr_addr;
-  logic [127:0] wr_data;
-  logic         pkt_done;
-  logic [1:0]   pkt_bank;
-  logic [31:0]  pkt_spi;
-  logic [63:0]  pkt_iv;
-  logic [7:0]   pkt_vf;
-  logic [7:0]   pkt_nh;
-  logic [5:0]   pkt_co;
-  logic [11:0]  pkt_cipher_bytes;
-  logic [127:0] pkt_icv;
-  logic         pkt_malformed;
-  logic         pkt_key_loaded;
-  logic         pkt_cookie_ok;
-  logic         buffer_idle;
-  logic         egress_idle;
+  logic                 alloc_ready;
+  logic [SLOT_BITS-1:0] alloc_slot;
+  logic                 pkt_start;
+  logic                 place_valid;
+  logic                 place_short;
+  logic                 place_ready;
+  logic [1:0]           place_bank;
+  logic [5:0]           place_start;
+  logic                 wr_valid;
+  logic [1:0]           wr_bank;
+  logic [7:0]           wr_addr;
+  logic [127:0]         wr_data;
+  logic                 pkt_done;
+  logic [SLOT_BITS-1:0] pkt_slot;
+  logic [31:0]          pkt_spi;
+  logic [63:0]          pkt_iv;
+  logic [7:0]           pkt_vf;
+  logic [7:0]           pkt_nh;
+  logic [5:0]           pkt_co;
+  logic [11:0]          pkt_cipher_bytes;
+  logic [127:0]         pkt_icv;
+  logic                 pkt_malformed;
+  logic                 pkt_key_loaded;
+  logic                 pkt_cookie_ok;
+  logic                 buffer_idle;
+  logic                 egress_idle;
 
   // Key unit
-  logic         derive_start;
-  logic [31:0]  derive_spi;
-  logic [63:0]  derive_iv;
-  logic [1:0]   derive_tag;
-  logic         key_busy;
-  logic         derive_done;
-  logic [1:0]   derive_done_tag;
-  logic [127:0] packet_key;
-  logic [127:0] hash_key;
-  logic [127:0] tag_mask;
-  logic         k1_start;
-  logic [255:0] mk_sel;
-  logic [127:0] k1_sel;
-  logic         k1_done;
-  logic [127:0] k1_out;
+  logic                 derive_start;
+  logic [31:0]          derive_spi;
+  logic [63:0]          derive_iv;
+  logic [SLOT_BITS-1:0] derive_tag;
+  logic                 key_busy;
+  logic                 derive_done;
+  logic [SLOT_BITS-1:0] derive_done_tag;
+  logic [127:0]         packet_key;
+  logic [127:0]         hash_key;
+  logic [127:0]         tag_mask;
+  logic                 k1_start;
+  logic [255:0]         mk_sel;
+  logic [127:0]         k1_sel;
+  logic                 k1_done;
+  logic [127:0]         k1_out;
 
   // Header to configuration
   logic         cfg_mk_write;
@@ -151,14 +156,19 @@ module psprx
     .s_axis_tuser        (s_axis_tuser),
     .tready_q            (tready_q),
     .alloc_ready         (alloc_ready),
-    .alloc_bank          (alloc_bank),
+    .alloc_slot          (alloc_slot),
     .pkt_start           (pkt_start),
+    .place_valid         (place_valid),
+    .place_short         (place_short),
+    .place_ready         (place_ready),
+    .place_bank          (place_bank),
+    .place_start         (place_start),
     .wr_valid            (wr_valid),
     .wr_bank             (wr_bank),
     .wr_addr             (wr_addr),
     .wr_data             (wr_data),
     .pkt_done            (pkt_done),
-    .pkt_bank            (pkt_bank),
+    .pkt_slot            (pkt_slot),
     .pkt_spi             (pkt_spi),
     .pkt_iv              (pkt_iv),
     .pkt_vf              (pkt_vf),
@@ -285,14 +295,19 @@ module psprx
     .rst_sync_n         (rst_sync_n),
     .scan_en            (scan_en),
     .alloc_ready        (alloc_ready),
-    .alloc_bank         (alloc_bank),
+    .alloc_slot         (alloc_slot),
     .pkt_start          (pkt_start),
+    .place_valid        (place_valid),
+    .place_short        (place_short),
+    .place_ready        (place_ready),
+    .place_bank         (place_bank),
+    .place_start        (place_start),
     .wr_valid           (wr_valid),
     .wr_bank            (wr_bank),
     .wr_addr            (wr_addr),
     .wr_data            (wr_data),
     .pkt_done           (pkt_done),
-    .pkt_bank           (pkt_bank),
+    .pkt_slot           (pkt_slot),
     .pkt_spi            (pkt_spi),
     .pkt_iv             (pkt_iv),
     .pkt_vf             (pkt_vf),

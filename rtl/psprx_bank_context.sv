@@ -1,5 +1,5 @@
 // ============================================================================
-// psprx_bank_context.sv  Packet context of one bank, clock gated
+// psprx_bank_context.sv  Context of one packet slot, clock gated
 // ============================================================================
 
 module psprx_bank_context (
@@ -15,16 +15,13 @@ module psprx_bank_context (
   input  logic [7:0]   pkt_nh,
   input  logic [5:0]   pkt_co,
   input  logic [11:0]  pkt_cipher_bytes,
-  input  logic [127:0] pkt_icv,
   input  logic         pkt_malformed,
   input  logic         pkt_key_loaded,
   input  logic         pkt_cookie_ok,
 
-  // Key unit results
+  // Packet key from the key unit
   input  logic         key_load,
   input  logic [127:0] key_packet,
-  input  logic [127:0] key_hash,
-  input  logic [127:0] key_mask,
 
   output logic [31:0]  spi,
   output logic [63:0]  iv,
@@ -32,16 +29,13 @@ module psprx_bank_context (
   output logic [7:0]   nh,
   output logic [5:0]   co,
   output logic [11:0]  cipher_bytes,
-  output logic [127:0] icv,
   output logic         malformed,
   output logic         key_loaded,
   output logic         cookie_ok,
   output logic [4:0]   aad_words,
   output logic [7:0]   cipher_words,
   output logic [7:0]   keystream_blocks,
-  output logic [127:0] packet_key,
-  output logic [127:0] hash_key,
-  output logic [127:0] tag_mask
+  output logic [127:0] packet_key
 );
 
   logic packet_clk;
@@ -65,37 +59,29 @@ module psprx_bank_context (
   );
 
   // --------------------------------------------------------------------------
-  // Word counts
-  // --------------------------------------------------------------------------
-  logic [4:0] pkt_aad_words;
-  logic [7:0] pkt_cipher_words;
-
-  assign pkt_aad_words    = 5'd1 + 5'((7'(pkt_co) + 7'd3) >> 2);
-  assign pkt_cipher_words = 8'((13'(pkt_cipher_bytes) + 13'd15) >> 4);
-
-  // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
   always_ff @(posedge packet_clk) begin
-    spi              <= pkt_spi;
-    iv               <= pkt_iv;
-    vf               <= pkt_vf;
-    nh               <= pkt_nh;
-    co               <= pkt_co;
-    cipher_bytes     <= pkt_cipher_bytes;
-    icv              <= pkt_icv;
-    malformed        <= pkt_malformed;
-    key_loaded       <= pkt_key_loaded;
-    cookie_ok        <= pkt_cookie_ok;
-    aad_words        <= pkt_aad_words;
-    cipher_words     <= pkt_cipher_words;
-    keystream_blocks <= (pkt_malformed | ~pkt_key_loaded) ? 8'd0 : pkt_cipher_words;
+    spi          <= pkt_spi;
+    iv           <= pkt_iv;
+    vf           <= pkt_vf;
+    nh           <= pkt_nh;
+    co           <= pkt_co;
+    cipher_bytes <= pkt_cipher_bytes;
+    malformed    <= pkt_malformed;
+    key_loaded   <= pkt_key_loaded;
+    cookie_ok    <= pkt_cookie_ok;
   end
 
   always_ff @(posedge key_clk) begin
     packet_key <= key_packet;
-    hash_key   <= key_hash;
-    tag_mask   <= key_mask;
   end
+
+  // --------------------------------------------------------------------------
+  // Word counts
+  // --------------------------------------------------------------------------
+  assign aad_words        = 5'd1 + 5'((7'(co) + 7'd3) >> 2);
+  assign cipher_words     = 8'((13'(cipher_bytes) + 13'd15) >> 4);
+  assign keystream_blocks = (malformed | ~key_loaded) ? 8'd0 : cipher_words;
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// psprx_buffer.sv  Packet banks, contexts, hash and decrypt passes
+// psprx_buffer.sv  Packet banks, slots, hash and decrypt passes
 // ============================================================================
 
 module psprx_buffer
@@ -9,10 +9,17 @@ module psprx_buffer
   input  logic                          rst_sync_n,
   input  logic                          scan_en,
 
-  // Bank allocation
+  // Slot allocation
   output logic                          alloc_ready,
-  output logic [1:0]                    alloc_bank,
+  output logic [SLOT_BITS-1:0]          alloc_slot,
   input  logic                          pkt_start,
+
+  // Bank placement
+  input  logic                          place_valid,
+  input  logic                          place_short,
+  output logic                          place_ready,
+  output logic [1:0]                    place_bank,
+  output logic [5:0]                    place_start,
 
   // Bank writes
   input  logic                          wr_valid,
@@ -22,7 +29,7 @@ module psprx_buffer
 
   // Packet context
   input  logic                          pkt_done,
-  input  logic [1:0]                    pkt_bank,
+  input  logic [SLOT_BITS-1:0]          pkt_slot,
   input  logic [31:0]                   pkt_spi,
   input  logic [63:0]                   pkt_iv,
   input  logic [7:0]                    pkt_vf,
@@ -36,7 +43,7 @@ module psprx_buffer
 
   // Key unit results
   input  logic                          derive_done,
-  input  logic [1:0]                    derive_done_tag,
+  input  logic [SLOT_BITS-1:0]          derive_done_tag,
   input  logic [127:0]                  packet_key,
   input  logic [127:0]                  hash_key,
   input  logic [127:0]                  tag_mask,
@@ -77,203 +84,366 @@ module psprx_buffer
 );
 
   typedef enum logic [1:0] {
-    BANK_FREE,
-    BANK_WRITING,
-    BANK_WRITTEN,
-    BANK_DECIDED
-  } bank_state_t;
+    SLOT_FREE,
+    SLOT_WRITING,
+    SLOT_WRITTEN,
+    SLOT_DECIDED
+  } slot_state_t;
 
-  // --------------------------------------------------------------------------
-  // Bank contexts
-  // --------------------------------------------------------------------------
-  logic [3:0][31:0]  ctx_spi;
-  logic [3:0][63:0]  ctx_iv;
-  logic [3:0][7:0]   ctx_vf;
-  logic [3:0][7:0]   ctx_nh;
-  logic [3:0][5:0]   ctx_co;
-  logic [3:0][11:0]  ctx_cipher_bytes;
-  logic [3:0][127:0] ctx_icv;
-  logic [3:0]        ctx_malformed;
-  logic [3:0]        ctx_key_loaded;
-  logic [3:0]        ctx_cookie_ok;
-  logic [3:0][4:0]   ctx_aad_words;
-  logic [3:0][7:0]   ctx_cipher_words;
-  logic [3:0][7:0]   ctx_keystream_blocks;
-  logic [3:0][127:0] ctx_packet_key;
-  logic [3:0][127:0] ctx_hash_key;
-  logic [3:0][127:0] ctx_tag_mask;
+  // ==========================================================================
+  // Slot contexts
+  // ==========================================================================
+  logic [SLOTS-1:0][31:0]  ctx_spi;
+  logic [SLOTS-1:0][63:0]  ctx_iv;
+  logic [SLOTS-1:0][7:0]   ctx_vf;
+  logic [SLOTS-1:0][7:0]   ctx_nh;
+  logic [SLOTS-1:0][5:0]   ctx_co;
+  logic [SLOTS-1:0][11:0]  ctx_cipher_bytes;
+  logic [SLOTS-1:0]        ctx_malformed;
+  logic [SLOTS-1:0]        ctx_key_loaded;
+  logic [SLOTS-1:0]        ctx_cookie_ok;
+  logic [SLOTS-1:0][4:0]   ctx_aad_words;
+  logic [SLOTS-1:0][7:0]   ctx_cipher_words;
+  logic [SLOTS-1:0][7:0]   ctx_keystream_blocks;
+  logic [SLOTS-1:0][127:0] ctx_packet_key;
 
-  for (genvar b = 0; b < 4; b++) begin : g_context
-    psprx_bank_context bank_context (
+  for (genvar s = 0; s < SLOTS; s++) begin : g_context
+    psprx_bank_context slot_context (
       .clk              (clk),
       .rst_sync_n       (rst_sync_n),
       .scan_en          (scan_en),
-      .pkt_load         (pkt_done & pkt_bank == 2'(b)),
+      .pkt_load         (pkt_done & pkt_slot == SLOT_BITS'(s)),
       .pkt_spi          (pkt_spi),
       .pkt_iv           (pkt_iv),
       .pkt_vf           (pkt_vf),
       .pkt_nh           (pkt_nh),
       .pkt_co           (pkt_co),
       .pkt_cipher_bytes (pkt_cipher_bytes),
-      .pkt_icv          (pkt_icv),
       .pkt_malformed    (pkt_malformed),
       .pkt_key_loaded   (pkt_key_loaded),
       .pkt_cookie_ok    (pkt_cookie_ok),
-      .key_load         (derive_done & derive_done_tag == 2'(b)),
+      .key_load         (derive_done & derive_done_tag == SLOT_BITS'(s)),
       .key_packet       (packet_key),
-      .key_hash         (hash_key),
-      .key_mask         (tag_mask),
-      .spi              (ctx_spi[b]),
-      .iv               (ctx_iv[b]),
-      .vf               (ctx_vf[b]),
-      .nh               (ctx_nh[b]),
-      .co               (ctx_co[b]),
-      .cipher_bytes     (ctx_cipher_bytes[b]),
-      .icv              (ctx_icv[b]),
-      .malformed        (ctx_malformed[b]),
-      .key_loaded       (ctx_key_loaded[b]),
-      .cookie_ok        (ctx_cookie_ok[b]),
-      .aad_words        (ctx_aad_words[b]),
-      .cipher_words     (ctx_cipher_words[b]),
-      .keystream_blocks (ctx_keystream_blocks[b]),
-      .packet_key       (ctx_packet_key[b]),
-      .hash_key         (ctx_hash_key[b]),
-      .tag_mask         (ctx_tag_mask[b])
+      .spi              (ctx_spi[s]),
+      .iv               (ctx_iv[s]),
+      .vf               (ctx_vf[s]),
+      .nh               (ctx_nh[s]),
+      .co               (ctx_co[s]),
+      .cipher_bytes     (ctx_cipher_bytes[s]),
+      .malformed        (ctx_malformed[s]),
+      .key_loaded       (ctx_key_loaded[s]),
+      .cookie_ok        (ctx_cookie_ok[s]),
+      .aad_words        (ctx_aad_words[s]),
+      .cipher_words     (ctx_cipher_words[s]),
+      .keystream_blocks (ctx_keystream_blocks[s]),
+      .packet_key       (ctx_packet_key[s])
     );
   end
 
-  // --------------------------------------------------------------------------
-  // Bank state
-  // --------------------------------------------------------------------------
-  bank_state_t [3:0] bank_state;
-  logic [3:0]        bank_key_in;
-  logic [3:0]        bank_scheduled;
-  logic [3:0]        bank_pass;
-  logic [3:0][1:0]   bank_reason;
-  logic [3:0]        bank_free;
-  logic [3:0]        bank_written;
-  logic [3:0]        bank_decided;
-  logic [1:0]        alloc_pointer;
+  // ==========================================================================
+  // Slot state
+  // ==========================================================================
+  slot_state_t [SLOTS-1:0]                slot_state;
+  logic [SLOTS-1:0]                       slot_key_in;
+  logic [SLOTS-1:0]                       slot_scheduled;
+  logic [SLOTS-1:0]                       slot_placed;
+  logic [SLOTS-1:0]                       slot_pass;
+  logic [SLOTS-1:0][1:0]                  slot_reason;
+  logic [SLOTS-1:0][1:0]                  slot_bank;
+  logic [SLOTS-1:0][5:0]                  slot_start;
+  logic [SLOTS-1:0][POOL_BITS-1:0]        slot_pool;
+  logic [SLOTS-1:0]                       slot_free;
+  logic [SLOTS-1:0]                       slot_written;
+  logic [SLOTS-1:0]                       slot_decided;
+  logic [SLOT_BITS-1:0]                   alloc_pointer;
+  logic [POOL_ENTRIES-1:0]                pool_busy;
+  logic [POOL_BITS-1:0]                   pool_pointer;
 
-  logic              decide_valid;
-  logic [1:0]        decide_bank;
-  logic              decide_pass;
-  logic [1:0]        decide_reason;
-  logic              scheduled_valid;
-  logic [1:0]        scheduled_bank;
-  logic              free_valid;
-  logic [1:0]        free_bank;
-  logic              decrypt_idle;
+  logic                                   decide_valid;
+  logic [SLOT_BITS-1:0]                   decide_slot;
+  logic                                   decide_pass;
+  logic [1:0]                             decide_reason;
+  logic                                   scheduled_valid;
+  logic [SLOT_BITS-1:0]                   scheduled_slot;
+  logic                                   free_valid;
+  logic [SLOT_BITS-1:0]                   free_slot;
+  logic                                   decrypt_idle;
+
+  // Slots are taken and freed in arrival order, so one pointer serves.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      alloc_pointer <= '0;
+    end else if (pkt_start) begin
+      alloc_pointer <= alloc_pointer + SLOT_BITS'(1);
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_state
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        slot_state[s] <= SLOT_FREE;
+      end else if (pkt_start && alloc_pointer == SLOT_BITS'(s)) begin
+        slot_state[s] <= SLOT_WRITING;
+      end else if (pkt_done && pkt_slot == SLOT_BITS'(s)) begin
+        slot_state[s] <= SLOT_WRITTEN;
+      end else if (decide_valid && decide_slot == SLOT_BITS'(s)) begin
+        slot_state[s] <= SLOT_DECIDED;
+      end else if (free_valid && free_slot == SLOT_BITS'(s)) begin
+        slot_state[s] <= SLOT_FREE;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        slot_key_in[s]    <= 1'b0;
+        slot_scheduled[s] <= 1'b0;
+        slot_placed[s]    <= 1'b0;
+      end else if (pkt_start && alloc_pointer == SLOT_BITS'(s)) begin
+        slot_key_in[s]    <= 1'b0;
+        slot_scheduled[s] <= 1'b0;
+        slot_placed[s]    <= 1'b0;
+      end else begin
+        if (derive_done && derive_done_tag == SLOT_BITS'(s)) begin
+          slot_key_in[s] <= 1'b1;
+        end
+        if (scheduled_valid && scheduled_slot == SLOT_BITS'(s)) begin
+          slot_scheduled[s] <= 1'b1;
+        end
+        if (place_valid && pkt_slot == SLOT_BITS'(s)) begin
+          slot_placed[s] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pkt_start && alloc_pointer == SLOT_BITS'(s)) begin
+        slot_pool[s] <= pool_pointer;
+      end
+      if (place_valid && pkt_slot == SLOT_BITS'(s)) begin
+        slot_bank[s]  <= place_bank;
+        slot_start[s] <= place_start;
+      end
+      if (decide_valid && decide_slot == SLOT_BITS'(s)) begin
+        slot_pass[s]   <= decide_pass;
+        slot_reason[s] <= decide_reason;
+      end
+    end
+
+    assign slot_free[s]    = slot_state[s] == SLOT_FREE;
+    assign slot_written[s] = slot_state[s] == SLOT_WRITTEN;
+    assign slot_decided[s] = slot_state[s] == SLOT_DECIDED;
+  end
+
+  assign alloc_slot  = alloc_pointer;
+  assign alloc_ready = slot_free[alloc_pointer] & ~pool_busy[pool_pointer];
+  assign buffer_idle = &slot_free & decrypt_idle;
+
+  // ==========================================================================
+  // Pool of hash key, tag mask and ICV
+  // ==========================================================================
+  // An entry is taken with the slot and given back when the hash pass has
+  // decided. Decisions come in arrival order, so the pool is a ring too.
+  logic [POOL_ENTRIES-1:0][127:0]         pool_hash_key;
+  logic [POOL_ENTRIES-1:0][127:0]         pool_tag_mask;
+  logic [POOL_ENTRIES-1:0][127:0]         pool_icv;
+  logic [POOL_BITS-1:0]                   key_pool;
+  logic [POOL_BITS-1:0]                   icv_pool;
+  logic [POOL_BITS-1:0]                   decide_pool;
+
+  assign key_pool    = slot_pool[derive_done_tag];
+  assign icv_pool    = slot_pool[pkt_slot];
+  assign decide_pool = slot_pool[decide_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      alloc_pointer <= 2'd0;
+      pool_pointer <= '0;
     end else if (pkt_start) begin
-      alloc_pointer <= alloc_pointer + 2'd1;
+      pool_pointer <= (pool_pointer == POOL_BITS'(POOL_ENTRIES - 1)) ? '0 : pool_pointer + POOL_BITS'(1);
     end
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_state
-    always_ff @(posedge clk) begin
-      if (!rst_sync_n) begin
-        bank_state[b] <= BANK_FREE;
-      end else if (pkt_start && alloc_pointer == 2'(b)) begin
-        bank_state[b] <= BANK_WRITING;
-      end else if (pkt_done && pkt_bank == 2'(b)) begin
-        bank_state[b] <= BANK_WRITTEN;
-      end else if (decide_valid && decide_bank == 2'(b)) begin
-        bank_state[b] <= BANK_DECIDED;
-      end else if (free_valid && free_bank == 2'(b)) begin
-        bank_state[b] <= BANK_FREE;
-      end
-    end
+  for (genvar e = 0; e < POOL_ENTRIES; e++) begin : g_pool
+    logic         key_clk;
+    logic         icv_clk;
+    logic [127:0] hash_key_q;
+    logic [127:0] tag_mask_q;
+    logic [127:0] icv_q;
 
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
-        bank_key_in[b]    <= 1'b0;
-        bank_scheduled[b] <= 1'b0;
-      end else if (pkt_start && alloc_pointer == 2'(b)) begin
-        bank_key_in[b]    <= 1'b0;
-        bank_scheduled[b] <= 1'b0;
-      end else begin
-        if (derive_done && derive_done_tag == 2'(b)) begin
-          bank_key_in[b] <= 1'b1;
-        end
-        if (scheduled_valid && scheduled_bank == 2'(b)) begin
-          bank_scheduled[b] <= 1'b1;
-        end
+        pool_busy[e] <= 1'b0;
+      end else if (pkt_start && pool_pointer == POOL_BITS'(e)) begin
+        pool_busy[e] <= 1'b1;
+      end else if (decide_valid && decide_pool == POOL_BITS'(e)) begin
+        pool_busy[e] <= 1'b0;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (decide_valid && decide_bank == 2'(b)) begin
-        bank_pass[b]   <= decide_pass;
-        bank_reason[b] <= decide_reason;
-      end
+    psprx_clock_gate key_gate (
+      .clk         (clk),
+      .enable      (derive_done & key_pool == POOL_BITS'(e)),
+      .test_enable (scan_en),
+      .rst_sync_n  (rst_sync_n),
+      .gated_clk   (key_clk)
+    );
+
+    psprx_clock_gate icv_gate (
+      .clk         (clk),
+      .enable      (pkt_done & icv_pool == POOL_BITS'(e)),
+      .test_enable (scan_en),
+      .rst_sync_n  (rst_sync_n),
+      .gated_clk   (icv_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      hash_key_q <= hash_key;
+      tag_mask_q <= tag_mask;
     end
 
-    assign bank_free[b]    = bank_state[b] == BANK_FREE;
-    assign bank_written[b] = bank_state[b] == BANK_WRITTEN;
-    assign bank_decided[b] = bank_state[b] == BANK_DECIDED;
+    always_ff @(posedge icv_clk) begin
+      icv_q <= pkt_icv;
+    end
+
+    assign pool_hash_key[e] = hash_key_q;
+    assign pool_tag_mask[e] = tag_mask_q;
+    assign pool_icv[e]      = icv_q;
   end
 
-  assign alloc_ready = bank_free[alloc_pointer];
-  assign alloc_bank  = alloc_pointer;
-  assign buffer_idle = &bank_free & decrypt_idle;
+  // ==========================================================================
+  // Bank placement
+  // ==========================================================================
+  // A bank is held while a placed packet in it is live, and while it is open
+  // for short packets. The open bank closes when it is full or empty.
+  logic [3:0]                             bank_held;
+  logic                                   bank_any_free;
+  logic [1:0]                             bank_first_free;
+  logic                                   open_valid;
+  logic [1:0]                             open_bank;
+  logic [5:0]                             open_fill;
+  logic                                   open_used;
+  logic                                   place_open;
 
-  // --------------------------------------------------------------------------
-  // Banks and port ownership
-  // --------------------------------------------------------------------------
-  // Each bank is owned by one user at a time, set by its state: the header
-  // while it is written, then the hash pass, then the decrypt pass.
-  logic              hash_read_valid;
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_held[b] = open_valid & open_bank == 2'(b);
+      for (int s = 0; s < SLOTS; s++) begin
+        bank_held[b] = bank_held[b] | (~slot_free[s] & slot_placed[s] & slot_bank[s] == 2'(b));
+      end
+    end
+  end
+
+  always_comb begin
+    open_used = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      open_used = open_used | (~slot_free[s] & slot_placed[s] & slot_bank[s] == open_bank);
+    end
+  end
+
+  always_comb begin
+    bank_first_free = 2'd0;
+    for (int b = 3; b >= 0; b--) begin
+      if (!bank_held[b]) begin
+        bank_first_free = 2'(b);
+      end
+    end
+  end
+
+  assign bank_any_free = ~&bank_held;
+  assign place_open    = place_short & open_valid;
+  assign place_ready   = place_open | bank_any_free;
+  assign place_bank    = place_open ? open_bank : bank_first_free;
+  assign place_start   = place_open ? open_fill : 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      open_valid <= 1'b0;
+    end else if (place_valid && place_short) begin
+      open_valid <= !place_open || open_fill != 6'd63;
+    end else if (!open_used) begin
+      open_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_valid && place_short) begin
+      open_bank <= place_bank;
+      open_fill <= place_start + 6'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Banks and port grant
+  // ==========================================================================
+  // The header's write, the decrypt read and the hash read can meet in a
+  // shared bank. The write always goes ahead, then the decrypt read, and a
+  // refused read waits at issue in its own pass.
+  logic              hash_read_request;
+  logic              hash_read_grant;
   logic [1:0]        hash_read_bank;
   logic [7:0]        hash_read_addr;
-  logic              decrypt_read_valid;
+  logic              decrypt_read_request;
+  logic              decrypt_read_grant;
   logic [1:0]        decrypt_read_bank;
   logic [7:0]        decrypt_read_addr;
   logic [3:0][127:0] bank_rdata;
 
+  logic [3:0]        bank_write_request;
+  logic [3:0]        bank_decrypt_request;
+  logic [3:0]        bank_hash_request;
+  logic [3:0]        bank_write_grant;
+  logic [3:0]        bank_decrypt_grant;
+  logic [3:0]        bank_hash_grant;
+
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic       write_hit;
-    logic       hash_hit;
-    logic       decrypt_hit;
     logic [7:0] addr;
 
-    assign write_hit   = wr_valid & wr_bank == 2'(b);
-    assign hash_hit    = hash_read_valid & hash_read_bank == 2'(b);
-    assign decrypt_hit = decrypt_read_valid & decrypt_read_bank == 2'(b);
+    assign bank_write_request[b]   = wr_valid & wr_bank == 2'(b);
+    assign bank_decrypt_request[b] = decrypt_read_request & decrypt_read_bank == 2'(b);
+    assign bank_hash_request[b]    = hash_read_request & hash_read_bank == 2'(b);
+
+    assign bank_write_grant[b]   = bank_write_request[b];
+    assign bank_decrypt_grant[b] = bank_decrypt_request[b] & ~bank_write_request[b];
+    assign bank_hash_grant[b]    = bank_hash_request[b] & ~bank_write_request[b] & ~bank_decrypt_request[b];
 
     always_comb begin
-      addr = decrypt_read_addr;
-      if (write_hit) begin
+      addr = hash_read_addr;
+      if (bank_write_grant[b]) begin
         addr = wr_addr;
-      end else if (hash_hit) begin
-        addr = hash_read_addr;
+      end else if (bank_decrypt_grant[b]) begin
+        addr = decrypt_read_addr;
       end
     end
 
     psprx_sram_bank bank (
       .clk   (clk),
-      .ce    (write_hit | hash_hit | decrypt_hit),
-      .we    (write_hit),
+      .ce    (bank_write_grant[b] | bank_decrypt_grant[b] | bank_hash_grant[b]),
+      .we    (bank_write_grant[b]),
       .addr  (addr),
       .wdata (wr_data),
       .rdata (bank_rdata[b])
     );
 
-    port_owner : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      !(write_hit & hash_hit) & !(write_hit & decrypt_hit) & !(hash_hit & decrypt_hit));
+`ifndef SYNTHESIS
+    one_access : assert property (@(posedge clk) disable iff (!rst_sync_n)
+      !(bank_write_grant[b] & bank_decrypt_grant[b]) & !(bank_write_grant[b] & bank_hash_grant[b])
+      & !(bank_decrypt_grant[b] & bank_hash_grant[b]));
+`endif
   end
 
-  // --------------------------------------------------------------------------
+  assign hash_read_grant    = |bank_hash_grant;
+  assign decrypt_read_grant = |bank_decrypt_grant;
+
+  // ==========================================================================
   // Hash pass
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   psprx_hash_pass hash_pass (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
-    .bank_written       (bank_written),
-    .bank_key_in        (bank_key_in),
+    .slot_written       (slot_written),
+    .slot_key_in        (slot_key_in),
+    .slot_bank          (slot_bank),
+    .slot_start         (slot_start),
+    .slot_pool          (slot_pool),
     .ctx_co             (ctx_co),
     .ctx_cipher_bytes   (ctx_cipher_bytes),
     .ctx_aad_words      (ctx_aad_words),
@@ -281,10 +451,11 @@ module psprx_buffer
     .ctx_malformed      (ctx_malformed),
     .ctx_key_loaded     (ctx_key_loaded),
     .ctx_cookie_ok      (ctx_cookie_ok),
-    .ctx_icv            (ctx_icv),
-    .ctx_hash_key       (ctx_hash_key),
-    .ctx_tag_mask       (ctx_tag_mask),
-    .read_valid         (hash_read_valid),
+    .pool_icv           (pool_icv),
+    .pool_hash_key      (pool_hash_key),
+    .pool_tag_mask      (pool_tag_mask),
+    .read_request       (hash_read_request),
+    .read_grant         (hash_read_grant),
     .read_bank          (hash_read_bank),
     .read_addr          (hash_read_addr),
     .bank_rdata         (bank_rdata),
@@ -297,22 +468,22 @@ module psprx_buffer
     .ghash_result_valid (ghash_result_valid),
     .ghash_result       (ghash_result),
     .decide_valid       (decide_valid),
-    .decide_bank        (decide_bank),
+    .decide_slot        (decide_slot),
     .decide_pass        (decide_pass),
     .decide_reason      (decide_reason)
   );
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Keystream scheduler
-  // --------------------------------------------------------------------------
-  // The scheduler looks at written and decided banks alike, because the
+  // ==========================================================================
+  // The scheduler looks at written and decided slots alike, because the
   // keystream does not wait for the tag.
   psprx_keystream keystream (
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
-    .bank_written         (bank_written | bank_decided),
-    .bank_key_in          (bank_key_in),
-    .bank_scheduled       (bank_scheduled),
+    .slot_written         (slot_written | slot_decided),
+    .slot_key_in          (slot_key_in),
+    .slot_scheduled       (slot_scheduled),
     .ctx_keystream_blocks (ctx_keystream_blocks),
     .ctx_spi              (ctx_spi),
     .ctx_iv               (ctx_iv),
@@ -322,26 +493,29 @@ module psprx_buffer
     .unit_in_key          (unit_in_key),
     .unit_in_block        (unit_in_block),
     .scheduled_valid      (scheduled_valid),
-    .scheduled_bank       (scheduled_bank)
+    .scheduled_slot       (scheduled_slot)
   );
 
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Decrypt pass
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   psprx_decrypt decrypt (
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
-    .bank_decided         (bank_decided),
-    .bank_pass            (bank_pass),
-    .bank_reason          (bank_reason),
-    .bank_scheduled       (bank_scheduled),
+    .slot_decided         (slot_decided),
+    .slot_pass            (slot_pass),
+    .slot_reason          (slot_reason),
+    .slot_scheduled       (slot_scheduled),
+    .slot_bank            (slot_bank),
+    .slot_start           (slot_start),
     .ctx_co               (ctx_co),
     .ctx_cipher_bytes     (ctx_cipher_bytes),
     .ctx_aad_words        (ctx_aad_words),
     .ctx_keystream_blocks (ctx_keystream_blocks),
     .ctx_vf               (ctx_vf),
     .ctx_nh               (ctx_nh),
-    .read_valid           (decrypt_read_valid),
+    .read_request         (decrypt_read_request),
+    .read_grant           (decrypt_read_grant),
     .read_bank            (decrypt_read_bank),
     .read_addr            (decrypt_read_addr),
     .bank_rdata           (bank_rdata),
@@ -357,7 +531,7 @@ module psprx_buffer
     .eg_vf                (eg_vf),
     .eg_nh                (eg_nh),
     .free_valid           (free_valid),
-    .free_bank            (free_bank),
+    .free_slot            (free_slot),
     .drop_valid           (drop_valid),
     .drop_reason          (drop_reason),
     .idle                 (decrypt_idle)

@@ -5,48 +5,51 @@
 module psprx_decrypt
   import psprx_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        rst_sync_n,
+  input  logic                          clk,
+  input  logic                          rst_sync_n,
 
-  // Bank status and context
-  input  logic [3:0]                  bank_decided,
-  input  logic [3:0]                  bank_pass,
-  input  logic [3:0][1:0]             bank_reason,
-  input  logic [3:0]                  bank_scheduled,
-  input  logic [3:0][5:0]             ctx_co,
-  input  logic [3:0][11:0]            ctx_cipher_bytes,
-  input  logic [3:0][4:0]             ctx_aad_words,
-  input  logic [3:0][7:0]             ctx_keystream_blocks,
-  input  logic [3:0][7:0]             ctx_vf,
-  input  logic [3:0][7:0]             ctx_nh,
+  // Slot status and context
+  input  logic [SLOTS-1:0]              slot_decided,
+  input  logic [SLOTS-1:0]              slot_pass,
+  input  logic [SLOTS-1:0][1:0]         slot_reason,
+  input  logic [SLOTS-1:0]              slot_scheduled,
+  input  logic [SLOTS-1:0][1:0]         slot_bank,
+  input  logic [SLOTS-1:0][5:0]         slot_start,
+  input  logic [SLOTS-1:0][5:0]         ctx_co,
+  input  logic [SLOTS-1:0][11:0]        ctx_cipher_bytes,
+  input  logic [SLOTS-1:0][4:0]         ctx_aad_words,
+  input  logic [SLOTS-1:0][7:0]         ctx_keystream_blocks,
+  input  logic [SLOTS-1:0][7:0]         ctx_vf,
+  input  logic [SLOTS-1:0][7:0]         ctx_nh,
 
-  // Bank read port
-  output logic                        read_valid,
-  output logic [1:0]                  read_bank,
-  output logic [7:0]                  read_addr,
-  input  logic [3:0][127:0]           bank_rdata,
+  // Bank read port, held at issue until granted
+  output logic                          read_request,
+  input  logic                          read_grant,
+  output logic [1:0]                    read_bank,
+  output logic [7:0]                    read_addr,
+  input  logic [3:0][127:0]             bank_rdata,
 
   // Round unit outputs
-  input  logic [ROUND_UNITS-1:0]      unit_out_valid,
-  output logic [ROUND_UNITS-1:0]      unit_out_ready,
+  input  logic [ROUND_UNITS-1:0]        unit_out_valid,
+  output logic [ROUND_UNITS-1:0]        unit_out_ready,
   input  logic [ROUND_UNITS-1:0][127:0] unit_out_data,
 
   // Egress
-  output logic                        eg_valid,
-  input  logic                        eg_ready,
-  output logic [127:0]                eg_data,
-  output logic [1:0]                  eg_first_lane,
-  output logic [4:0]                  eg_bytes,
-  output logic                        eg_last,
-  output logic [7:0]                  eg_vf,
-  output logic [7:0]                  eg_nh,
+  output logic                          eg_valid,
+  input  logic                          eg_ready,
+  output logic [127:0]                  eg_data,
+  output logic [1:0]                    eg_first_lane,
+  output logic [4:0]                    eg_bytes,
+  output logic                          eg_last,
+  output logic [7:0]                    eg_vf,
+  output logic [7:0]                    eg_nh,
 
-  // Bank release and drop count
-  output logic                        free_valid,
-  output logic [1:0]                  free_bank,
-  output logic                        drop_valid,
-  output logic [1:0]                  drop_reason,
-  output logic                        idle
+  // Slot release and drop count
+  output logic                          free_valid,
+  output logic [SLOT_BITS-1:0]          free_slot,
+  output logic                          drop_valid,
+  output logic [1:0]                    drop_reason,
+  output logic                          idle
 );
 
   localparam int DEPTH     = 2;
@@ -65,8 +68,8 @@ module psprx_decrypt
   // --------------------------------------------------------------------------
   // Reader
   // --------------------------------------------------------------------------
-  logic        reading;
-  logic [1:0]  read_pointer;
+  logic                 reading;
+  logic [SLOT_BITS-1:0] read_pointer;
   logic [7:0]  word_addr;
   logic [7:0]  clear_left;
   logic [11:0] cipher_left;
@@ -87,9 +90,10 @@ module psprx_decrypt
 
   assign credit       = outstanding < 3'(DEPTH);
   assign clear_total  = {ctx_co[read_pointer], 2'd0} - 8'd8;
-  assign begin_packet = ~reading & bank_decided[read_pointer] & bank_pass[read_pointer];
-  assign issue_drop   = ~reading & bank_decided[read_pointer] & ~bank_pass[read_pointer] & credit;
-  assign issue_word   = reading & credit;
+  assign begin_packet = ~reading & slot_decided[read_pointer] & slot_pass[read_pointer];
+  assign issue_drop   = ~reading & slot_decided[read_pointer] & ~slot_pass[read_pointer] & credit;
+  assign read_request = reading & credit;
+  assign issue_word   = read_request & read_grant;
 
   // Word 1 holds the cookie in its low half, so its clear bytes start at lane 2.
   assign lane_room = cookie_word ? 5'd8 : 5'd16;
@@ -113,12 +117,12 @@ module psprx_decrypt
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       reading      <= 1'b0;
-      read_pointer <= 2'd0;
+      read_pointer <= '0;
     end else if (begin_packet) begin
       reading <= 1'b1;
     end else if (issue_drop || (issue_word && item_last)) begin
       reading      <= 1'b0;
-      read_pointer <= read_pointer + 2'd1;
+      read_pointer <= read_pointer + SLOT_BITS'(1);
     end
   end
 
@@ -141,18 +145,19 @@ module psprx_decrypt
     end
   end
 
-  assign read_valid = issue_word;
-  assign read_bank  = read_pointer;
-  assign read_addr  = word_addr;
+  // A short packet starts at a multiple of four words and reads at most
+  // four, so its start is ORed in.
+  assign read_bank = slot_bank[read_pointer];
+  assign read_addr = word_addr | {slot_start[read_pointer], 2'b00};
 
   // --------------------------------------------------------------------------
   // Read pipeline
   // --------------------------------------------------------------------------
-  localparam int TAG_BITS = 2 + 2 + 5 + 1 + 2;
+  localparam int TAG_BITS = 2 + 2 + 5 + 1 + SLOT_BITS;
 
   logic [1:0]                 stage_valid;
   logic [1:0][TAG_BITS-1:0]   stage_tag;
-  logic [1:0]                 arrived_bank;
+  logic [1:0][1:0]            stage_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -163,10 +168,9 @@ module psprx_decrypt
   end
 
   always_ff @(posedge clk) begin
-    stage_tag <= {stage_tag[0], {item_kind, item_first_lane, item_bytes, item_last, read_pointer}};
+    stage_tag  <= {stage_tag[0], {item_kind, item_first_lane, item_bytes, item_last, read_pointer}};
+    stage_bank <= {stage_bank[0], read_bank};
   end
-
-  assign arrived_bank = stage_tag[1][1:0];
 
   // --------------------------------------------------------------------------
   // Item queue
@@ -178,7 +182,7 @@ module psprx_decrypt
   logic [1:0]                  head_first_lane;
   logic [4:0]                  head_bytes;
   logic                        head_last;
-  logic [1:0]                  head_bank;
+  logic [SLOT_BITS-1:0]        head_slot;
   logic [1:0]                  queue_count;
   logic                        pop;
 
@@ -189,14 +193,14 @@ module psprx_decrypt
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
     .push       (stage_valid[1]),
-    .push_data  ({bank_rdata[arrived_bank], stage_tag[1]}),
+    .push_data  ({bank_rdata[stage_bank[1]], stage_tag[1]}),
     .pop        (pop),
     .head_valid (head_valid),
     .head_data  (head_item),
     .count      (queue_count)
   );
 
-  assign {head_data, head_kind, head_first_lane, head_bytes, head_last, head_bank} = head_item;
+  assign {head_data, head_kind, head_first_lane, head_bytes, head_last, head_slot} = head_item;
 
   assign outstanding = 3'(queue_count) + 3'(stage_valid[0]) + 3'(stage_valid[1]);
 
@@ -239,7 +243,7 @@ module psprx_decrypt
   logic       discard_done;
 
   assign egress_room    = ~eg_valid | eg_ready;
-  assign head_scheduled = bank_scheduled[head_bank];
+  assign head_scheduled = slot_scheduled[head_slot];
 
   // A dropped packet still owns its keystream blocks, which are taken from
   // the round units and thrown away to keep the block order.
@@ -278,7 +282,7 @@ module psprx_decrypt
 
   always_ff @(posedge clk) begin
     if (!discarding) begin
-      discard_left <= ctx_keystream_blocks[head_bank];
+      discard_left <= ctx_keystream_blocks[head_slot];
     end else if (take_keystream) begin
       discard_left <= discard_left - 8'd1;
     end
@@ -301,8 +305,8 @@ module psprx_decrypt
       eg_first_lane <= head_first_lane;
       eg_bytes      <= head_bytes;
       eg_last       <= head_last;
-      eg_vf         <= ctx_vf[head_bank];
-      eg_nh         <= ctx_nh[head_bank];
+      eg_vf         <= ctx_vf[head_slot];
+      eg_nh         <= ctx_nh[head_slot];
     end
   end
 
@@ -319,12 +323,12 @@ module psprx_decrypt
 
   always_ff @(posedge clk) begin
     if (discard_done) begin
-      drop_reason <= bank_reason[head_bank];
+      drop_reason <= slot_reason[head_slot];
     end
   end
 
   assign free_valid = (send & head_last) | discard_done;
-  assign free_bank  = head_bank;
+  assign free_slot  = head_slot;
   assign idle       = ~eg_valid & ~drop_valid;
 
 endmodule

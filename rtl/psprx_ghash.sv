@@ -24,6 +24,7 @@ module psprx_ghash (
   logic       busy_q;
   logic [1:0] phase_q;
   logic       running_q;
+  logic       add_hash_d;
   logic       add_hash_q;
   logic       shift_q;
   logic       last_q;
@@ -33,6 +34,7 @@ module psprx_ghash (
   assign blk_ready  = ~busy_q | (phase_q == 2'd3);
   assign accept     = blk_valid & blk_ready;
   assign block_done = busy_q & (phase_q == 2'd3);
+  assign add_hash_d = accept & ~start & (running_q | block_done);
 
   // A block is taken in the last digit cycle of the one before it, so blocks
   // run back to back at four cycles each. Start clears running_q instead of
@@ -42,16 +44,24 @@ module psprx_ghash (
       busy_q         <= 1'b0;
       phase_q        <= 2'd0;
       running_q      <= 1'b0;
-      add_hash_q     <= 1'b0;
       shift_q        <= 1'b0;
       result_valid_q <= 1'b0;
     end else begin
       busy_q         <= accept | (busy_q & ~block_done);
       phase_q        <= busy_q ? phase_q + 2'd1 : 2'd0;
       running_q      <= ~start & (running_q | block_done);
-      add_hash_q     <= accept & ~start & (running_q | block_done);
       shift_q        <= busy_q & ~block_done;
       result_valid_q <= block_done & last_q;
+    end
+  end
+
+  // Kept apart from its digit copies, since Yosys merges registers with
+  // equal inputs
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      add_hash_q <= 1'b0;
+    end else begin
+      add_hash_q <= add_hash_d;
     end
   end
 
@@ -72,14 +82,14 @@ module psprx_ghash (
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
-  logic         hash_key_clk;
-  logic         operand_clk;
-  logic         accumulator_clk;
-  logic [127:0] hash_key_q;
-  logic [127:0] operand_q;
-  logic [127:0] accumulator_q;
-  logic [127:0] operand_d;
-  logic [127:0] accumulator_d;
+  logic          hash_key_clk;
+  logic          operand_clk;
+  logic          accumulator_clk;
+  logic [127:0]  hash_key_q;
+  logic [127:32] operand_q;
+  logic [127:0]  accumulator_q;
+  logic [127:0]  operand_d;
+  logic [127:0]  accumulator_d;
 
   // These gates are the only hold path of the three registers, so their
   // enables are part of the function and must not be tied on.
@@ -113,10 +123,11 @@ module psprx_ghash (
   end
 
   always_ff @(posedge operand_clk) begin
-    operand_q <= operand_d;
+    operand_q <= operand_d[127:32];
   end
 
-  always_ff @(posedge accumulator_clk) begin
+  // Kept apart from its digit copies, like add_hash_q
+  (* keep *) always_ff @(posedge accumulator_clk) begin
     accumulator_q <= accumulator_d;
   end
 
@@ -131,16 +142,44 @@ module psprx_ghash (
   // end of the block (bits 31:0, bytes 12 to 15), and the operand shifts
   // toward bit 0 after each digit. Starting from bytes 0 to 3 would need a
   // step of x^-32, or an H x^32 register with a reduction of its own.
-  logic [127:0] operand_sum;
-  logic [31:0]  digit;
+  logic [127:32]    operand_sum;
+  logic [3:0][31:0] digit;
 
   // Running hash joins the block in its first cycle
-  assign operand_sum = operand_q ^ (accumulator_q & {128{add_hash_q}});
-  assign operand_d   = accept ? blk : {32'd0, operand_sum[127:32]};
+  assign operand_sum = operand_q ^ (accumulator_q[127:32] & {96{add_hash_q}});
+  assign operand_d   = accept ? blk : {32'd0, operand_sum};
 
-  // Digit, lowest degree in bit 0
-  for (genvar j = 0; j < 32; j++) begin : g_digit
-    assign digit[j] = operand_sum[31 - j];
+  // Every digit bit feeds 128 product terms, too many for one register and
+  // its buffer tree within the loop. The digit sources (operand and
+  // accumulator bits 31:0 and add_hash_q) are therefore held in four copies,
+  // loaded from the same next-state bits, and copy k drives the terms with
+  // h_poly bits 32k to 32k+31. Operand bits 31:0 exist only in the copies.
+  // Every copy carries keep.
+  for (genvar k = 0; k < 4; k++) begin : g_copy
+    logic        add_hash_copy_q;
+    logic [31:0] operand_copy_q;
+    logic [31:0] accumulator_copy_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        add_hash_copy_q <= 1'b0;
+      end else begin
+        add_hash_copy_q <= add_hash_d;
+      end
+    end
+
+    (* keep *) always_ff @(posedge operand_clk) begin
+      operand_copy_q <= operand_d[31:0];
+    end
+
+    (* keep *) always_ff @(posedge accumulator_clk) begin
+      accumulator_copy_q <= accumulator_d[31:0];
+    end
+
+    // Digit, lowest degree in bit 0
+    for (genvar j = 0; j < 32; j++) begin : g_digit
+      assign digit[k][j] = operand_copy_q[31 - j] ^ (accumulator_copy_q[31 - j] & add_hash_copy_q);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -168,7 +207,7 @@ module psprx_ghash (
 
     for (genvar j = 0; j < 32; j++) begin : g_term
       if (m >= j && m - j < 128) begin : g_used
-        assign terms[j] = digit[j] & h_poly[m - j];
+        assign terms[j] = digit[(m - j) / 32][j] & h_poly[m - j];
       end else begin : g_empty
         assign terms[j] = 1'b0;
       end

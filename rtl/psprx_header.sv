@@ -5,65 +5,72 @@
 module psprx_header
   import psprx_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_sync_n,
+  input  logic                 clk,
+  input  logic                 rst_sync_n,
 
   // Ingress stream
-  input  logic [127:0] s_axis_tdata,
-  input  logic [15:0]  s_axis_tkeep,
-  input  logic         s_axis_tlast,
-  input  logic         s_axis_tvalid,
-  input  logic [8:0]   s_axis_tuser,
-  output logic         tready_q,
+  input  logic [127:0]         s_axis_tdata,
+  input  logic [15:0]          s_axis_tkeep,
+  input  logic                 s_axis_tlast,
+  input  logic                 s_axis_tvalid,
+  input  logic [8:0]           s_axis_tuser,
+  output logic                 tready_q,
 
-  // Bank allocation
-  input  logic         alloc_ready,
-  input  logic [1:0]   alloc_bank,
-  output logic         pkt_start,
+  // Slot allocation
+  input  logic                 alloc_ready,
+  input  logic [SLOT_BITS-1:0] alloc_slot,
+  output logic                 pkt_start,
+
+  // Bank placement
+  output logic                 place_valid,
+  output logic                 place_short,
+  input  logic                 place_ready,
+  input  logic [1:0]           place_bank,
+  input  logic [5:0]           place_start,
 
   // Bank writes
-  output logic         wr_valid,
-  output logic [1:0]   wr_bank,
-  output logic [7:0]   wr_addr,
-  output logic [127:0] wr_data,
+  output logic                 wr_valid,
+  output logic [1:0]           wr_bank,
+  output logic [7:0]           wr_addr,
+  output logic [127:0]         wr_data,
 
   // Packet context
-  output logic         pkt_done,
-  output logic [1:0]   pkt_bank,
-  output logic [31:0]  pkt_spi,
-  output logic [63:0]  pkt_iv,
-  output logic [7:0]   pkt_vf,
-  output logic [7:0]   pkt_nh,
-  output logic [5:0]   pkt_co,
-  output logic [11:0]  pkt_cipher_bytes,
-  output logic [127:0] pkt_icv,
-  output logic         pkt_malformed,
-  output logic         pkt_key_loaded,
-  output logic         pkt_cookie_ok,
+  output logic                 pkt_done,
+  output logic [SLOT_BITS-1:0] pkt_slot,
+  output logic [31:0]          pkt_spi,
+  output logic [63:0]          pkt_iv,
+  output logic [7:0]           pkt_vf,
+  output logic [7:0]           pkt_nh,
+  output logic [5:0]           pkt_co,
+  output logic [11:0]          pkt_cipher_bytes,
+  output logic [127:0]         pkt_icv,
+  output logic                 pkt_malformed,
+  output logic                 pkt_key_loaded,
+  output logic                 pkt_cookie_ok,
 
   // Key derivation
-  output logic         derive_start,
-  output logic [31:0]  derive_spi,
-  output logic [63:0]  derive_iv,
-  output logic [1:0]   derive_tag,
-  input  logic         key_busy,
+  output logic                 derive_start,
+  output logic [31:0]          derive_spi,
+  output logic [63:0]          derive_iv,
+  output logic [SLOT_BITS-1:0] derive_tag,
+  input  logic                 key_busy,
 
   // Pipeline state
-  input  logic         buffer_idle,
-  input  logic         egress_idle,
+  input  logic                 buffer_idle,
+  input  logic                 egress_idle,
 
   // Configuration
-  output logic         cfg_mk_write,
-  output logic         cfg_epoch,
-  output logic [255:0] cfg_mk,
-  output logic         cfg_cookie_write,
-  output logic [7:0]   cfg_vf,
-  output logic         cfg_counter_read,
-  output logic         cfg_malformed,
-  input  logic         config_busy,
-  input  logic [1:0]   mk_loaded,
-  output logic [7:0]   lookup_vf,
-  input  logic         cookie_valid_lookup
+  output logic                 cfg_mk_write,
+  output logic                 cfg_epoch,
+  output logic [255:0]         cfg_mk,
+  output logic                 cfg_cookie_write,
+  output logic [7:0]           cfg_vf,
+  output logic                 cfg_counter_read,
+  output logic                 cfg_malformed,
+  input  logic                 config_busy,
+  input  logic [1:0]           mk_loaded,
+  output logic [7:0]           lookup_vf,
+  input  logic                 cookie_valid_lookup
 );
 
   // ==========================================================================
@@ -92,6 +99,15 @@ module psprx_header
                                           input logic [127:0] newer,
                                           input logic [4:0]   shift);
     return 128'({newer, older} >> {shift, 3'b000});
+  endfunction
+
+  // Lanes from the offset on are zero in the last AAD word
+  function automatic logic [15:0] pad_keep(input logic [1:0] offset);
+    logic [15:0] keep;
+    for (int j = 0; j < 4; j++) begin
+      keep[4*j +: 4] = (j >= offset) ? 4'h0 : 4'hF;
+    end
+    return keep;
   endfunction
 
   function automatic logic [127:0] byte_mask(input logic [15:0] keep);
@@ -148,12 +164,17 @@ module psprx_header
   // ==========================================================================
   // Ready
   // ==========================================================================
-  logic packet_open_q;
-  logic config_open_q;
-  logic config_go_q;
-  logic config_packet;
-  logic start_ok;
-  logic tready_next;
+  logic       packet_open_q;
+  logic       config_open_q;
+  logic       config_go_q;
+  logic       config_packet;
+  logic       start_ok;
+  logic       tready_next;
+  logic [2:0] port_beats_q;
+  logic [2:0] port_beats_next;
+  logic       stream_open_q;
+  logic       stream_open_next;
+  logic       data_ready;
 
   // tready_q is set one edge before the beat it admits, and the beat after a
   // tlast may be a first beat, so the start conditions are judged a cycle
@@ -162,13 +183,25 @@ module psprx_header
                   & ~key_busy & alloc_ready;
 
   assign config_packet = config_open_q | (accept_first & s_axis_tuser[8]);
-  assign tready_next   = inside_next ? (~config_packet | config_go_q) : start_ok;
+  assign tready_next   = inside_next ? (config_packet ? config_go_q : data_ready) : start_ok;
+
+  // A data packet's beats 1 to 3 are taken before it has a bank. The beat
+  // after them waits until the packet is placed and its first words are
+  // written.
+  assign port_beats_next = accept_first ? 3'd1
+                         : (accept && port_beats_q != 3'd4) ? port_beats_q + 3'd1
+                         : port_beats_q;
+  assign data_ready      = (port_beats_next != 3'd4) | stream_open_next;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      tready_q <= 1'b0;
+      tready_q      <= 1'b0;
+      port_beats_q  <= 3'd0;
+      stream_open_q <= 1'b0;
     end else begin
-      tready_q <= tready_next;
+      tready_q      <= tready_next;
+      port_beats_q  <= port_beats_next;
+      stream_open_q <= stream_open_next;
     end
   end
 
@@ -227,16 +260,17 @@ module psprx_header
   // ==========================================================================
   // First beat fields
   // ==========================================================================
-  logic [1:0]   bank_q;
-  logic [7:0]   nh_q;
-  logic [5:0]   co_q;
-  logic [31:0]  spi_q;
-  logic [63:0]  iv_q;
-  logic [7:0]   vf_q;
-  logic         header_bad_q;
-  logic         key_loaded_q;
-  logic [1:0]   lane_offset_q;
-  logic [4:0]   aad_full_words_q;
+  logic [SLOT_BITS-1:0] slot_q;
+  logic [7:0]           nh_q;
+  logic [23:0]          first_bytes_q;
+  logic [5:0]           co_q;
+  logic [31:0]          spi_q;
+  logic [63:0]          iv_q;
+  logic [7:0]           vf_q;
+  logic                 header_bad_q;
+  logic                 key_loaded_q;
+  logic [1:0]           lane_offset_q;
+  logic [4:0]           aad_full_words_q;
 
   logic [5:0]   beat_co;
   logic         beat_v_flag;
@@ -257,14 +291,15 @@ module psprx_header
   end
 
   assign derive_start = first_data_q;
-  assign derive_tag   = alloc_bank;
+  assign derive_tag   = alloc_slot;
   assign pkt_start    = first_data_q;
 
   // Packet fields
   always_ff @(posedge clk) begin
     if (first_data_q) begin
-      bank_q           <= alloc_bank;
+      slot_q           <= alloc_slot;
       nh_q             <= beat_data_q[7:0];
+      first_bytes_q    <= beat_data_q[31:8];
       co_q             <= beat_co;
       spi_q            <= derive_spi;
       iv_q             <= derive_iv;
@@ -285,7 +320,7 @@ module psprx_header
     end
   end
 
-  assign pkt_bank  = bank_q;
+  assign pkt_slot  = slot_q;
   assign pkt_nh    = nh_q;
   assign pkt_co    = co_q;
   assign pkt_spi   = spi_q;
@@ -323,45 +358,96 @@ module psprx_header
   end
 
   // ==========================================================================
+  // Placement
+  // ==========================================================================
+  // A packet is short when tlast comes within its first four beats. The
+  // decision is taken at the last beat or at beat 3, the bank is asked for
+  // in the next cycle, and the header waits there while none fits.
+  logic [8:0]   last_index_q;
+  logic [4:0]   last_bytes_q;
+  logic         last_keep_bad_q;
+  logic         decide_now;
+  logic         decided_q;
+  logic         short_q;
+  logic         placed_q;
+  logic         place_now;
+  logic [1:0]   bank_q;
+  logic [5:0]   start_q;
+
+  assign decide_now = beat_valid_q & packet_open_q & (beat_first_q | ~decided_q)
+                    & (beat_last_q | beat_index == 9'd3);
+  assign place_now  = decided_q & ~placed_q & place_ready;
+
+  assign place_valid = place_now;
+  assign place_short = short_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      decided_q <= 1'b0;
+      placed_q  <= 1'b0;
+    end else begin
+      decided_q <= decide_now | (decided_q & ~first_data_q);
+      placed_q  <= place_now | (placed_q & ~first_data_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide_now) begin
+      short_q <= beat_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_now) begin
+      bank_q  <= place_bank;
+      start_q <= place_start;
+    end
+  end
+
+  // ==========================================================================
   // Bank writes
   // ==========================================================================
   // Beat n writes AAD word n-1, or ciphertext word n-2-a from beats n-2 and
   // n-1 (a = aad_full_words_q). At tlast the ciphertext ends in beat n-1 at
   // the byte that tkeep of beat n marks, so that tkeep masks the last words
-  // and beat n, which holds only ICV bytes, is never written.
+  // and beat n, which holds only ICV bytes, is never written. Beats 1 to 3
+  // come before the bank is known, so their words are written by the flush
+  // below, and only beats from 4 on write as they arrive.
   logic         data_beat;
-  logic         slot_aad;
-  logic         slot_cipher;
+  logic         stream_beat;
+  logic         write_aad;
+  logic         write_cipher;
   logic [15:0]  aad_keep;
   logic [15:0]  cipher_keep;
   logic [15:0]  tail_keep;
+  logic         tail_here;
   logic         tail_next;
   logic         tail_q;
+  logic         tail_pending_q;
   logic [15:0]  tail_keep_q;
   logic [7:0]   tail_addr_q;
   logic [7:0]   aad_addr;
   logic [7:0]   cipher_addr;
   logic         offset_nonzero;
+  logic [4:0]   aad_words;
 
   assign data_beat      = beat_valid_q & packet_open_q & ~beat_first_q & ~long_packet;
+  assign stream_beat    = data_beat & (beat_index[8:2] != 7'd0);
   assign offset_nonzero = (lane_offset_q != 2'd0);
+  assign aad_words      = aad_full_words_q + 5'(offset_nonzero);
 
-  assign slot_aad    = data_beat & role_aad_q;
-  assign slot_cipher = data_beat & role_cipher_q;
+  assign write_aad    = stream_beat & role_aad_q;
+  assign write_cipher = stream_beat & role_cipher_q;
 
   // Padding of the last AAD word
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      aad_keep[4*j +: 4] = (role_pad_q && j >= lane_offset_q) ? 4'h0 : 4'hF;
-    end
-  end
+  assign aad_keep = role_pad_q ? pad_keep(lane_offset_q) : 16'hFFFF;
 
   // Ciphertext end and tail word
-
   assign cipher_keep = beat_last_q ? realign_keep(16'hFFFF, beat_keep_q, lane_offset_q)
                                    : 16'hFFFF;
   assign tail_keep   = realign_keep(beat_keep_q, 16'h0000, lane_offset_q);
-  assign tail_next   = data_beat & beat_last_q & role_tail_q & beat_keep_q[{lane_offset_q, 2'b00}];
+  assign tail_here   = data_beat & beat_last_q & role_tail_q & beat_keep_q[{lane_offset_q, 2'b00}];
+  assign tail_next   = tail_here & stream_beat;
 
   assign aad_addr    = 8'(beat_index - 9'd1);
   assign cipher_addr = 8'(beat_index - 9'd2) + 8'(offset_nonzero);
@@ -375,26 +461,137 @@ module psprx_header
   end
 
   always_ff @(posedge clk) begin
-    tail_keep_q <= tail_keep;
-    tail_addr_q <= cipher_addr + 8'd1;
+    if (beat_valid_q) begin
+      tail_keep_q <= tail_keep;
+      tail_addr_q <= cipher_addr + 8'd1;
+    end
   end
 
+  always_ff @(posedge clk) begin
+    if (beat_valid_q && packet_open_q && beat_last_q) begin
+      tail_pending_q <= tail_here & ~stream_beat;
+    end
+  end
+
+  // ==========================================================================
+  // Flush of the first words
+  // ==========================================================================
+  // Once placed, the packet's first words are written from registers: word
+  // 0 from the header fields, word 1 from beat 1, and the word of beat 3
+  // from beat 1 and beat 2, which waits in older_beat_q because no beat
+  // comes in meanwhile. A short packet then writes its tail word.
+  logic         flushing_q;
+  logic         flush_done_q;
+  logic [1:0]   flush_step_q;
+  logic         flush_last;
+  logic         flush_write;
+  logic [7:0]   flush_offset;
+  logic [127:0] flush_data;
+  logic         third_beat;
+  logic [15:0]  last_keep;
+  logic [15:0]  third_keep;
+  logic [127:0] first_word;
+  logic [127:0] beat1_q;
+
+  assign flush_last       = flush_step_q == (short_q ? 2'd3 : 2'd2);
+  assign stream_open_next = ~accept_first & (stream_open_q | flushing_q & ~short_q & flush_step_q == 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      flushing_q   <= 1'b0;
+      flush_done_q <= 1'b0;
+    end else begin
+      flushing_q   <= place_now | (flushing_q & ~flush_last);
+      flush_done_q <= (flushing_q & flush_last) | (flush_done_q & ~first_data_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_now) begin
+      flush_step_q <= 2'd0;
+    end else if (flushing_q) begin
+      flush_step_q <= flush_step_q + 2'd1;
+    end
+  end
+
+  // Beat 0 as it arrived
+  always_comb begin
+    first_word[31:0] = {first_bytes_q, nh_q};
+    for (int i = 0; i < 4; i++) begin
+      first_word[8*(4+i) +: 8] = spi_q[8*(3-i) +: 8];
+    end
+    for (int i = 0; i < 8; i++) begin
+      first_word[8*(8+i) +: 8] = iv_q[8*(7-i) +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_beat && role_cookie_q) begin
+      beat1_q <= beat_data_q;
+    end
+  end
+
+  // Beat 3 is the last beat of a short packet that has one
+  assign third_beat = ~short_q | (last_index_q[1:0] == 2'd3);
+  assign last_keep  = 16'((17'd1 << last_bytes_q) - 17'd1);
+  assign third_keep = short_q ? realign_keep(16'hFFFF, last_keep, lane_offset_q) : 16'hFFFF;
+
+  always_comb begin
+    flush_write  = 1'b1;
+    flush_offset = 8'd0;
+    flush_data   = first_word;
+    case (flush_step_q)
+      2'd0: begin
+      end
+      2'd1: begin
+        flush_offset = 8'd1;
+        flush_data   = beat1_q & byte_mask((aad_words == 5'd2 && offset_nonzero) ? pad_keep(lane_offset_q)
+                                                                                  : 16'hFFFF);
+      end
+      2'd2: begin
+        if (aad_words >= 5'd3) begin
+          flush_write  = third_beat;
+          flush_offset = 8'd2;
+          flush_data   = older_beat_q & byte_mask((aad_words == 5'd3 && offset_nonzero) ? pad_keep(lane_offset_q)
+                                                                                         : 16'hFFFF);
+        end else begin
+          flush_write  = third_beat & (aad_full_words_q <= 5'd1);
+          flush_offset = 8'd1 + 8'(offset_nonzero);
+          flush_data   = realign(beat1_q, older_beat_q, lane_offset_q) & byte_mask(third_keep);
+        end
+      end
+      default: begin
+        flush_write  = tail_pending_q;
+        flush_offset = tail_addr_q;
+        flush_data   = realign(older_beat_q, held_beat_q, lane_offset_q) & byte_mask(tail_keep_q);
+      end
+    endcase
+    flush_write = flush_write & flushing_q;
+  end
+
+  // ==========================================================================
   // Write port
+  // ==========================================================================
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       wr_valid <= 1'b0;
     end else begin
-      wr_valid <= slot_aad | slot_cipher | tail_q;
+      wr_valid <= write_aad | write_cipher | tail_q | flush_write;
     end
   end
 
   // The tail word is built after the history has moved on by one beat, so
-  // beat n-1 is then in older_beat_q and the same realignment serves.
+  // beat n-1 is then in older_beat_q and the same realignment serves. A
+  // packet that writes from the stream has a bank to itself and starts at
+  // word 0.
   always_ff @(posedge clk) begin
-    if (slot_aad) begin
+    if (flush_write) begin
+      wr_addr <= flush_offset | {start_q, 2'b00};
+      wr_data <= flush_data;
+    end else if (write_aad) begin
       wr_addr <= aad_addr;
       wr_data <= held_beat_q & byte_mask(aad_keep);
-    end else if (slot_cipher) begin
+    end else if (write_cipher) begin
       wr_addr <= cipher_addr;
       wr_data <= realign(older_beat_q, held_beat_q, lane_offset_q) & byte_mask(cipher_keep);
     end else if (tail_q) begin
@@ -416,7 +613,6 @@ module psprx_header
   logic         cookie_read_q;
   logic         lookup_wait_q;
   logic         lookup_ready_q;
-  logic [63:0]  vc_q;
   logic         vc_seen_q;
   logic         cookie_write_now;
   logic [7:0]   config_select_q;
@@ -474,11 +670,6 @@ module psprx_header
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_beat && role_cookie_q) begin
-      vc_q <= beat_data_q[63:0];
-    end
-  end
 
   // ==========================================================================
   // Packet end
@@ -486,9 +677,6 @@ module psprx_header
   logic         ending_q;
   logic         closing_q;
   logic         close_now;
-  logic [8:0]   last_index_q;
-  logic [4:0]   last_bytes_q;
-  logic         last_keep_bad_q;
   logic [12:0]  packet_bytes;
   logic [12:0]  minimum_bytes;
   logic [11:0]  cipher_bytes;
@@ -511,9 +699,9 @@ module psprx_header
   assign malformed = header_bad_q | last_keep_bad_q | last_index_q[8]
                    | (packet_bytes < minimum_bytes) | (packet_bytes == 13'd40);
 
-  // The last write leaves in the cycle after ending_q, and pkt_done a
-  // cycle later.
-  assign close_now = closing_q & lookup_ready_q;
+  // The last write of a long packet leaves in the cycle after ending_q, that
+  // of a short one with the last flush step, and pkt_done a cycle later.
+  assign close_now = closing_q & lookup_ready_q & flush_done_q;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -549,7 +737,7 @@ module psprx_header
     if (close_now) begin
       pkt_malformed    <= malformed;
       pkt_cipher_bytes <= malformed ? 12'd0 : cipher_bytes;
-      pkt_cookie_ok    <= vc_seen_q & cookie_valid_lookup & (cookie_rdata == vc_q);
+      pkt_cookie_ok    <= vc_seen_q & cookie_valid_lookup & (cookie_rdata == beat1_q[63:0]);
     end
   end
 
@@ -681,7 +869,10 @@ module psprx_header
   derive_when_key_free: assert property (
     @(posedge clk) disable iff (!rst_sync_n) derive_start -> !key_busy);
 
-  start_with_free_bank: assert property (
+  start_with_free_slot: assert property (
     @(posedge clk) disable iff (!rst_sync_n) pkt_start -> alloc_ready);
+
+  stream_after_flush: assert property (
+    @(posedge clk) disable iff (!rst_sync_n) (write_aad || write_cipher || tail_q) -> (placed_q && !flushing_q));
 
 endmodule

@@ -2,25 +2,27 @@
 // psprx_key.sv  Packet key, hash key and tag mask derivation
 // ============================================================================
 
-module psprx_key (
-  input  logic         clk,
-  input  logic         rst_sync_n,
-  input  logic         scan_en,
-  input  logic         derive_start,
-  input  logic [31:0]  derive_spi,
-  input  logic [63:0]  derive_iv,
-  input  logic [1:0]   derive_tag,
-  input  logic         k1_start,
-  input  logic [255:0] mk_in,
-  input  logic [127:0] k1_in,
-  output logic         busy,
-  output logic         derive_done,
-  output logic [1:0]   derive_done_tag,
-  output logic [127:0] packet_key,
-  output logic [127:0] hash_key,
-  output logic [127:0] tag_mask,
-  output logic         k1_done,
-  output logic [127:0] k1_out
+module psprx_key
+  import psprx_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_sync_n,
+  input  logic                 scan_en,
+  input  logic                 derive_start,
+  input  logic [31:0]          derive_spi,
+  input  logic [63:0]          derive_iv,
+  input  logic [SLOT_BITS-1:0] derive_tag,
+  input  logic                 k1_start,
+  input  logic [255:0]         mk_in,
+  input  logic [127:0]         k1_in,
+  output logic                 busy,
+  output logic                 derive_done,
+  output logic [SLOT_BITS-1:0] derive_done_tag,
+  output logic [127:0]         packet_key,
+  output logic [127:0]         hash_key,
+  output logic [127:0]         tag_mask,
+  output logic                 k1_done,
+  output logic [127:0]         k1_out
 );
 
   typedef enum logic [2:0] {

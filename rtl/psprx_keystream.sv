@@ -5,39 +5,39 @@
 module psprx_keystream
   import psprx_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        rst_sync_n,
+  input  logic                          clk,
+  input  logic                          rst_sync_n,
 
-  // Bank status and context
-  input  logic [3:0]                  bank_written,
-  input  logic [3:0]                  bank_key_in,
-  input  logic [3:0]                  bank_scheduled,
-  input  logic [3:0][7:0]             ctx_keystream_blocks,
-  input  logic [3:0][31:0]            ctx_spi,
-  input  logic [3:0][63:0]            ctx_iv,
-  input  logic [3:0][127:0]           ctx_packet_key,
+  // Slot status and context
+  input  logic [SLOTS-1:0]              slot_written,
+  input  logic [SLOTS-1:0]              slot_key_in,
+  input  logic [SLOTS-1:0]              slot_scheduled,
+  input  logic [SLOTS-1:0][7:0]         ctx_keystream_blocks,
+  input  logic [SLOTS-1:0][31:0]        ctx_spi,
+  input  logic [SLOTS-1:0][63:0]        ctx_iv,
+  input  logic [SLOTS-1:0][127:0]       ctx_packet_key,
 
   // Round units
-  output logic [ROUND_UNITS-1:0]      unit_in_valid,
-  input  logic [ROUND_UNITS-1:0]      unit_in_ready,
-  output logic [127:0]                unit_in_key,
-  output logic [127:0]                unit_in_block,
+  output logic [ROUND_UNITS-1:0]        unit_in_valid,
+  input  logic [ROUND_UNITS-1:0]        unit_in_ready,
+  output logic [127:0]                  unit_in_key,
+  output logic [127:0]                  unit_in_block,
 
-  // Every block of the bank has been issued
-  output logic                        scheduled_valid,
-  output logic [1:0]                  scheduled_bank
+  // Every block of the slot's packet has been issued
+  output logic                          scheduled_valid,
+  output logic [SLOT_BITS-1:0]          scheduled_slot
 );
 
   localparam int UNIT_BITS = (ROUND_UNITS > 1) ? $clog2(ROUND_UNITS) : 1;
 
   logic                 active;
-  logic [1:0]           pointer;
+  logic [SLOT_BITS-1:0] pointer;
   logic [7:0]           counter;
   logic [7:0]           blocks_left;
   logic [UNIT_BITS-1:0] unit;
   logic                 issue;
   logic                 last_block;
-  logic [1:0]           next_pointer;
+  logic [SLOT_BITS-1:0] next_pointer;
   logic                 current_empty;
   logic                 current_ready;
   logic                 next_ready;
@@ -45,15 +45,15 @@ module psprx_keystream
   // --------------------------------------------------------------------------
   // Packet readiness
   // --------------------------------------------------------------------------
-  // A bank still draining its previous packet also reads as written, so
+  // A slot still draining its previous packet also reads as written, so
   // the scheduled flag keeps the pointer from taking that packet twice.
-  logic [3:0] waiting;
+  logic [SLOTS-1:0] waiting;
 
-  assign waiting       = bank_written & ~bank_scheduled;
-  assign next_pointer  = pointer + 2'd1;
+  assign waiting       = slot_written & ~slot_scheduled;
+  assign next_pointer  = pointer + SLOT_BITS'(1);
   assign current_empty = waiting[pointer] & ctx_keystream_blocks[pointer] == 8'd0;
-  assign current_ready = waiting[pointer] & bank_key_in[pointer] & ctx_keystream_blocks[pointer] != 8'd0;
-  assign next_ready    = waiting[next_pointer] & bank_key_in[next_pointer]
+  assign current_ready = waiting[pointer] & slot_key_in[pointer] & ctx_keystream_blocks[pointer] != 8'd0;
+  assign next_ready    = waiting[next_pointer] & slot_key_in[next_pointer]
                        & ctx_keystream_blocks[next_pointer] != 8'd0;
 
   // --------------------------------------------------------------------------
@@ -89,7 +89,7 @@ module psprx_keystream
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       active  <= 1'b0;
-      pointer <= 2'd0;
+      pointer <= '0;
     end else if (issue && last_block) begin
       pointer <= next_pointer;
       active  <= next_ready;
@@ -114,6 +114,6 @@ module psprx_keystream
   end
 
   assign scheduled_valid = (issue & last_block) | (~active & current_empty);
-  assign scheduled_bank  = pointer;
+  assign scheduled_slot  = pointer;
 
 endmodule

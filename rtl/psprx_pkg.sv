@@ -10,6 +10,14 @@ package psprx_pkg;
   localparam int ROUND_UNITS    = 1;
 
   // --------------------------------------------------------------------------
+  // Packet slots and the pool of hash key, tag mask and ICV
+  // --------------------------------------------------------------------------
+  localparam int SLOTS          = 8;
+  localparam int POOL_ENTRIES   = 2;
+  localparam int SLOT_BITS      = $clog2(SLOTS);
+  localparam int POOL_BITS      = $clog2(POOL_ENTRIES);
+
+  // --------------------------------------------------------------------------
   // Configuration opcodes
   // --------------------------------------------------------------------------
   localparam logic [7:0] OP_MASTER_KEY  = 8'h01;
