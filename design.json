@@ -42,7 +42,9 @@
       "+test=banks",
       "+test=mixed",
       "+test=reset_data",
-      "+test=reset_config"
+      "+test=reset_config",
+      "+test=short_rate",
+      "+test=shared"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,17 +15,21 @@ module psprx_tb;
   localparam int STALL_LIMIT     = 20000;
   localparam int CYCLE_LIMIT     = 3000000;
   localparam int DRAIN_CYCLES    = 300;
-  localparam int FIGURES         = 3;
+  localparam int FIGURES         = 5;
 
   // A wait item holds in tdata the egress line count to reach, a reset item
   // its length in edges. A hold item stops the egress until the ingress has
   // taken tdata[15:0] beats, which must happen within tdata[31:16] cycles.
-  // A mark line opens or closes one figure's window.
+  // A stall item stops the egress for tdata[39:16] cycles, in which the
+  // ingress must take at least tdata[15:0] and at most tdata[79:64] packets
+  // (no limit if 0) and end refused for at least tdata[63:40] cycles in a
+  // row. A mark line opens or closes one figure's window.
   localparam logic [3:0] ITEM_BEAT  = 4'd0;
   localparam logic [3:0] ITEM_RESET = 4'd1;
   localparam logic [3:0] ITEM_WAIT  = 4'd2;
   localparam logic [3:0] ITEM_END   = 4'd3;
   localparam logic [3:0] ITEM_HOLD  = 4'd4;
+  localparam logic [3:0] ITEM_STALL = 4'd5;
 
   localparam logic [3:0] EXPECT_BEAT  = 4'd0;
   localparam logic [3:0] EXPECT_RESET = 4'd1;
@@ -128,6 +132,15 @@ module psprx_tb;
   int unsigned  hold_beats;
   int unsigned  hold_taken;
   int unsigned  hold_cycles_left;
+
+  logic         stalling;
+  int unsigned  stall_cycles_left;
+  int unsigned  stall_min_packets;
+  int unsigned  stall_max_packets;
+  int unsigned  stall_min_refused;
+  int unsigned  stall_packets;
+  int unsigned  stall_refused;
+  int unsigned  stall_count;
 
   logic         hold_seen;
   logic         hold_rst_n;
@@ -293,6 +306,8 @@ module psprx_tb;
     figure_name[0] = "block_cycles";
     figure_name[1] = "packet_cycles";
     figure_name[2] = "mixed_block_cycles";
+    figure_name[3] = "six_short_block_cycles";
+    figure_name[4] = "three_bank_block_cycles";
     for (int id = 0; id < FIGURES; id++) begin
       figure_open[id]     = 1'b0;
       figure_measured[id] = 1'b0;
@@ -365,6 +380,14 @@ module psprx_tb;
     hold_beats          = 0;
     hold_taken          = 0;
     hold_cycles_left    = 0;
+    stalling            = 1'b0;
+    stall_cycles_left   = 0;
+    stall_min_packets   = 0;
+    stall_max_packets   = 0;
+    stall_min_refused   = 0;
+    stall_packets       = 0;
+    stall_refused       = 0;
+    stall_count         = 0;
     hold_seen           = 1'b0;
     hold_rst_n          = 1'b0;
     last_beat_edge      = 0;
@@ -408,7 +431,7 @@ module psprx_tb;
     end
 
     // Egress back-pressure
-    if (holding) begin
+    if (holding || stalling) begin
       m_axis_tready = 1'b0;
     end
     else if (stall_left > 0) begin
@@ -471,6 +494,18 @@ module psprx_tb;
           hold_taken       = 0;
           hold_cycles_left = int'(item[31:16]);
           m_axis_tready    = 1'b0;
+        end
+        ITEM_STALL: begin
+          item_index++;
+          item_loaded       = 1'b0;
+          stalling          = 1'b1;
+          stall_min_packets = int'(item[15:0]);
+          stall_cycles_left = int'(item[39:16]);
+          stall_min_refused = int'(item[63:40]);
+          stall_max_packets = int'(item[79:64]);
+          stall_packets     = 0;
+          stall_refused     = 0;
+          m_axis_tready     = 1'b0;
         end
         ITEM_END: begin
           ingress_done = 1'b1;
@@ -551,6 +586,37 @@ module psprx_tb;
         hold_cycles_left--;
     end
 
+    // Egress stop
+    if (stalling) begin
+      if (ingress_fire && s_axis_tlast)
+        stall_packets++;
+      if (s_axis_tvalid && !s_axis_tready)
+        stall_refused++;
+      else
+        stall_refused = 0;
+      if (stall_cycles_left > 0) begin
+        stall_cycles_left--;
+      end
+      else begin
+        if (stall_packets < stall_min_packets)
+          fail($sformatf("ingress took %0d packets while the egress was stopped, at least %0d expected",
+                         stall_packets, stall_min_packets));
+        if (stall_max_packets != 0 && stall_packets > stall_max_packets)
+          fail($sformatf("ingress took %0d packets while the egress was stopped, at most %0d expected",
+                         stall_packets, stall_max_packets));
+        if (stall_refused < stall_min_refused)
+          fail($sformatf("ingress refused for the last %0d cycles of an egress stop, at least %0d expected",
+                         stall_refused, stall_min_refused));
+        if (stall_min_packets != 0 || stall_min_refused != 0) begin
+          $display("egress stop %0d: %0d packets taken, then refused for %0d cycles",
+                   stall_count, stall_packets, stall_refused);
+          stall_count++;
+        end
+        stalling      = 1'b0;
+        last_progress = edge_count;
+      end
+    end
+
     // Watchdogs
     if (edge_count - last_progress > STALL_LIMIT)
       fail($sformatf("no transfer for %0d cycles", STALL_LIMIT));
@@ -558,7 +624,7 @@ module psprx_tb;
       fail($sformatf("run longer than %0d cycles", CYCLE_LIMIT));
 
     // End of run
-    if (ingress_done && !draining && expected_index >= expected_count) begin
+    if (ingress_done && !draining && !stalling && expected_index >= expected_count) begin
       draining   = 1'b1;
       drain_left = DRAIN_CYCLES;
     end
