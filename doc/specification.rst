@@ -503,17 +503,27 @@ between, so that M3 to M7 carry signals. The straps are listed in the following 
      - ties the M9 straps together
    * - M9
      - 0.48 µm
-     - 5.4 µm (VDD and VSS alternate every 2.7 µm)
+     - 10.8 µm (VDD and VSS alternate every 5.4 µm)
      - block supply pins; via stacks to the M2 rails (two cuts a level) and to the macros' M4
        stripes
 
 The M9 straps carry the current. They are kept under 0.5 µm wide so that minimum spacing holds
 at the notch edge and every row along the notch is fed along its length.
 
+Each M9 strap drops a via stack onto every M2 rail of its net, so the strap pitch is also the
+pitch at which a rail is fed. The stacks' pads on M3 to M8 take tracks next to the row edges.
+The block's own static drop, from the feed points below to the cells, is budgeted at 2% of the
+supply on each rail, which leaves 1% of the 3% limit to the parent's straps and bumps. At a
+pitch of 5.4 µm a net, run f02 dropped 0.83% at worst (VSS, 0.58% on VDD), well inside that
+budget. The drop along a rail between two stacks grows with the square of the pitch and the
+current of a stack with the pitch. A vectorless comparison of the two pitches on the same
+netlist and placement (run g01) gave 2.0 times the worst drop and 2.5 times the average drop at
+10.8 µm, about 1.7% expected at sign-off, so the pitch is 10.8 µm a net, with half the stacks.
+
 The parent's grid crosses the block east-west above M9 with straps that alternate between VDD and
 VSS every 10 µm, so that each net has a strap every 20 µm, at y = 10 + 20n µm for VDD and
 y = 20 + 20n µm for VSS from the die's lower edge. The block is fed only where such a strap
-crosses an M9 strap of its own net, which gives 280 feed points on VDD and 259 on VSS. The M9
+crosses an M9 strap of its own net, which gives 135 feed points on VDD and 134 on VSS. The M9
 straps above the notch stop at its lower edge, and VSS has one parent strap fewer across the
 die's height. The static drop limit is 3% of the supply on each rail, judged from
 these feed points at the power of the workload run, with 5 mW for each bank and 2 mW for the

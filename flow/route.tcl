@@ -74,10 +74,16 @@ repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
-# The reroute of the repaired nets needs the same congestion passes as the
-# first global route: with the default, run g01 ended with overflow here.
-global_route -end_incremental -congestion_iterations 100 \
-  -congestion_report_file $report_dir/congestion_repair.rpt
+# The incremental reroute of the repaired nets cannot rip up the others, and
+# in run g01 it ended with overflow in a few rows of M4 and M6 over the banks,
+# which the first route had cleared with its extra passes. It is therefore
+# allowed to end congested, and a full global route (under a minute) with
+# the same passes follows, which must end without overflow.
+global_route -end_incremental -allow_congestion
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $report_dir/congestion_repair.rpt \
+  -verbose
 estimate_parasitics -global_routing
 report_runtime "repair"
 report_slacks "repair"
