@@ -102,3 +102,39 @@ a failing test.
      - 8,606
      - 42.2%
      - ``f01_first_full_pass.rst``, figures in ``signoff.csv``
+   * - c03
+     - ``da89790``
+     - tree, global route
+     - not counted
+     - −19.3 (−42.7 before repair)
+     - −128.5
+     - −7.3 (FF)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - README of ``0f24150``; compared in ``g01_grid_chains_spread.rst``
+   * - g01
+     - ``a25131e`` flow, netlist of ``b2c8c3a``
+     - tree, global route
+     - not counted
+     - −19.8 (−46.9 before repair)
+     - −151.6
+     - +6.3 (FF)
+     - 0
+     - not run
+     - 14,218 (placement)
+     - 40% (placement, square core)
+     - ``g01_grid_chains_spread.rst``
+   * - g02
+     - as g01, density 0.50
+     - tree, global route
+     - not counted
+     - −58.5 (−27.6 before repair)
+     - −4,319
+     - −13.1 (FF)
+     - 0
+     - not run
+     - 14,268 (placement)
+     - 40% (placement, square core)
+     - ``g01_grid_chains_spread.rst`` (dropped)
