@@ -11,7 +11,8 @@ psprx design review findings
 
 The plan was read against the requirements by reviewers who had no part in it. Each finding
 below was worked through as a concrete case, and the plan was changed before the RTL was
-written. Findings D1 and D2 come from a second reading of the plan against the requirements.
+written. Findings D1 and D2 come from a second reading of the plan against the requirements,
+and E1 to E3 from a reading of the change that lets short packets share a bank.
 The last column names the bench run (``+test=NAME`` of ``tb/psprx_tb.sv``), the flow report or
 the project script that covers the finding.
 
@@ -59,10 +60,8 @@ The findings, their severity and their disposition are listed in the following t
      - One 4,096-byte packet and three small ones hold all four banks, so the next large packet
        waits until the first has left: about 2,560 cycles for 260 blocks.
      - high
-     - Open. Each packet is held in one bank, and a bank holds one packet. The mixed rate is
-       printed as ``FIGURE mixed_block_cycles`` and listed as a miss of the stated rates. See
-       D1.
-     - ``mixed``
+     - Fixed by D1: short packets share a bank.
+     - ``mixed``, ``short_rate``
    * - R6
      - L = 40 with CO = 2 passes the size rule but gives an empty egress packet, which no beat
        can carry.
@@ -104,12 +103,39 @@ The findings, their severity and their disposition are listed in the following t
        cycles a group, but whole-bank allocation takes about 2,554. The requirements place each
        packet in one bank but do not limit a bank to one packet.
      - high
-     - Open (as R5). Sharing a bank between short packets needs more packet contexts than
-       banks and arbitration of a bank's single port between ingress writes and the passes.
-     - ``mixed``
+     - Eight packet slots in arrival order replace the four bank contexts, and packets of at
+       most four beats share the open short bank (specification, sections 3.3 to 3.5). The
+       ``mixed`` traffic runs at 10.0 cycles a block.
+     - ``mixed`` (goal ``mixed_rate_ratio``), ``short_rate``
    * - D2
      - The egress packet had no Next Header field, so two packets with equal payloads but Next
        Header 6 and 17 left as identical packets for the same VF.
      - high
      - Every egress beat carries the authenticated Next Header in ``m_axis_tuser[16:9]``.
      - ``random``, ``workload``
+   * - E1
+     - Six short packets between large ones: a header write, a hash read and a decrypt read of
+       the open short bank meet in one cycle, the write wins, and both reads retry together.
+       The address select passed the hash address, both passes loaded the same read register,
+       and the decrypt pass sent the hash pass's word XORed with keystream.
+     - high
+     - The bank port grants the header write, then the decrypt read, then the hash read, and a
+       refused read is held at issue in its own pass. An assertion checks at most one granted
+       access a bank a cycle.
+     - ``shared`` (45 three-way meetings), ``tb/port_probe.py``, assertion ``one_access``
+   * - E2
+     - Four more full contexts add about 2,700 scan flip-flops and 2,300 other cells, 52.1% of
+       the frozen L, and the floorplan script would have grown the die to about 201 µm.
+     - high
+     - The die is fixed at the outline of RTL freeze (goal ``die_area_um2``). Slots keep only
+       what a waiting packet needs, and H, tag mask and ICV sit in a pool of two entries, which
+       gives 50.0% at the floorplan.
+     - floorplan report, ``flow/check_floorplan.py``
+   * - E3
+     - One 4,096-byte, one 41-byte and two 65-byte packets repeated: the three packets of the
+       gap hold three banks, and the next large packet waits for the first to leave, about 14.8
+       cycles a block against 10.64.
+     - medium
+     - The stated bound counts the short packets of a gap as one bank holder, and allows at most
+       two holders between large packets. The group is measured and stated as a limit.
+     - ``short_rate`` (``three_bank_block_cycles``, ``six_short_block_cycles``)
