@@ -11,9 +11,14 @@ before the tree and extracted parasitics in the sign-off runs. Area is standard-
 Utilization is of the L-shaped core up to p02, and sign-off's figure (cells, taps and macros over
 the square core) in f01 and f02.
 
-The RTL is frozen at commit ``b2c8c3a``. It has not changed since, and the sign-off runs f01 and
-f02 called for no RTL change. Every later RTL change gives its reason from a report, a review or
-a failing test.
+The RTL was first frozen at commit ``b2c8c3a``, and runs p02 to g02 use that netlist. It is frozen
+again at commit ``a25131e``, with the outline unchanged, for two reasons. The bench's ``mixed``
+run measured 14.833 cycles a payload block against 10.72 that the block and packet rates allow,
+because each bank held one packet (design review D1, and E1 to E3 on the change), so short
+packets now share a bank. And every GHASH digit bit drove 128 product terms, which put a 293 ps
+buffer chain on the worst path at global route of c02 and 41 pins over the slew limit in f02, so
+the digit sources are now held in four copies. Every later RTL change gives its reason from a
+report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
