@@ -143,3 +143,15 @@ report, a review or a failing test.
      - 14,268 (placement)
      - 40% (placement, square core)
      - ``g01_grid_chains_spread.rst`` (dropped)
+   * - f03
+     - ``1d272c8`` (RTL ``a25131e``), judged at ``bb7b923``
+     - routed, ECO, sign-off
+     - 54,916 synthesized, 58,978 placed
+     - +12.7
+     - 0
+     - +0.4 (FF)
+     - 0
+     - 0 (31,342 stock-class)
+     - 8,973
+     - 43.3%
+     - ``f03_changed_rtl.rst``, figures in ``signoff.csv``

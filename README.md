@@ -11,55 +11,66 @@ SRAM macros.
 
 ## Targets and results
 
-The figures below come from run f02 at commit `0c64327`: `make finish` (`THREADS` = 4,
-`ROUTE_THREADS` = 12) and `signoff run signoff/psprx.toml` in both modes on the routed, filled
-GDS, whose verdict is SIGNOFF OPEN (26 checks passed, `clocks` and `electrical` open). Runs are
-listed in `runs/runs.rst`; f01 is the same layout before the ECO. `make signoff` at commit
-`9999aa0` found that layout up to date and repeated the run: SIGNOFF OPEN with 27 checks passed
-(the figures now compared with `runs/signoff.csv`), and the project's own checks passed.
+The figures below come from run f03. A clean checkout of commit `1d272c8` built the layout of
+the RTL frozen at `a25131e` with `make route` and `make signoff` (`THREADS` = 4,
+`ROUTE_THREADS` = 12), and `signoff run signoff/psprx.toml --record` at commit `bb7b923` judged
+that layout in both modes at SS, TT and FF: SIGNOFF PASS, 28 checks passed, none open
+(`runs/signoff.csv`). The project's own checks passed on the same layout. Runs are listed in
+`runs/runs.rst`, and f03 is recorded in `runs/f03_changed_rtl.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 909 ps, setup met | +4.6 ps in `func` (+5.52 ns in `shift`), extracted | f02 |
-| Hold at FF, both modes | met | +0.1 ps | f02 |
-| Size | about 50,000 cells | 50,700 synthesized, 58,784 placed | f02 |
+| Clock at SS, 0.63 V, 100 C | 909 ps, setup met | +12.7 ps in `func` (TT +98.6, FF +130.3), +139.8 ps in `shift`, extracted | f03 |
+| Hold, both modes | met | +0.4 ps at FF, +10.4 ps at TT, +19.4 ps at SS | f03 |
+| Size | about 50,000 cells | 54,916 synthesized, 58,978 placed | f03 |
 | Round units | 1 to 3, nearest 50,000 cells | 1 | r01 |
-| Decrypt rate | 12.8 bits a cycle per round unit | 10 cycles a block at 1 unit (goal value 5.0, max 5) | bench `workload` |
-| Packet rate | one packet in 72 cycles | 38 cycles | bench `packet_rate` |
-| Key, H and mask | within 72 cycles of the SPI beat | 37 cycles | `tests/key_bound.py` |
-| Mixed 4,096 + 3 x 41-byte traffic | block and packet rates together (10.7 cycles a block) | 14.833 cycles a block | bench `mixed`, open |
-| Utilization at start | 48% of the L | 47.9% | p02 |
-| Port registers | within 45.5 ps of the mean clock arrival | 33.7 ps at SS, 32.4 ps at FF | f02 (flow) |
-| Clock-pin slew at TT | at most 60 ps | 62.9 ps at two pins | f02, open |
-| Slew | Liberty's 320 ps | 41 pins over at SS, worst 427.8 ps | f02, open |
-| Power on the workload | | 54.0 mW (37.5 mW in the SRAMs) | f02 |
-| Static IR drop | 3% per rail | 0.83% (5.8 mV) | f02 |
-| DRC, LVS | clean | no judged DRC marker (49,210 in rules that stock blocks break too); LVS traces metal to the cells' pins | f02 |
-| Coverage | 90% of lines and branches | 99.5% and 99.2% | f02 |
-| Vt mix after recovery | SLVT at most 28%, RVT at least 33% | not run yet (final: SLVT 10.5%, RVT 67.3% of cells by count) | f02 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | f02 |
+| Decrypt rate | 12.8 bits a cycle per round unit | 10 cycles a block at 1 unit (goal value 5.0, max 5) | f03, bench `workload` |
+| Packet rate | one packet in 72 cycles | 38 cycles | f03, bench `packet_rate` |
+| Mixed 4,096 + 3 x 41-byte traffic | `mixed_rate_ratio` at most 1.0 | 0.933 (10.0 cycles a block) | f03, bench `mixed` |
+| Six short packets between large ones | `six_short_rate_ratio` at most 1.0 | 0.885 | f03, bench `short_rate` |
+| 4,096 + 41 + 2 x 65-byte traffic | stated limit | 14.71 cycles a block | f03, bench `short_rate` |
+| Key, H and mask | within 72 cycles of the SPI beat | 37 cycles | f03, `tests/key_bound.py` |
+| Outline | die at most 37,270 µm² | 193.05 µm square, 37,268 µm² | f03 |
+| Utilization | 45% to 52% of the L at the floorplan | 50.0% | f03, `flow/check_floorplan.py` |
+| Port registers | within 45.5 ps of the mean clock arrival | 25.8 ps at SS, 18.2 ps at FF (flow); port skew 21.8 ps | f03 |
+| Clock-pin slew at TT | at most 60 ps | met (`clocks` passes) | f03 |
+| Slew and capacitance | Liberty's limits | met (`electrical` passes) | f03 |
+| Power on the workload | | 55.1 mW (37.5 mW in the SRAMs) | f03 |
+| Static IR drop | 3% per rail | 2.40% on VDD (16.8 mV), 1.80% on VSS | f03 |
+| DRC, LVS | clean | no judged DRC marker (31,342 in rules that stock blocks break too); LVS traces metal to the cells' pins; router 0 violations | f03 |
+| Coverage | 90% of lines and branches | 99.59% and 99.34% | f03 |
+| Mutants | 85% and 70% (control) | 93.3% and 95% | f03 |
+| Vt mix after recovery | SLVT at most 28%, RVT at least 33% | not run on this layout | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | f03 |
 
 ## Closed and open
 
-Closed: the specification, the reference model, the RTL, the testbench (10 runs, mutants 90%
-and 95% caught, coverage 99.5% of lines and 99.2% of branches), the constraints of both modes,
+Closed: the specification, the reference model, the RTL, the testbench (12 runs, mutants 93.3%
+and 95% caught, coverage 99.59% of lines and 99.34% of branches), the constraints of both modes,
 and the flow from RTL to a routed, filled GDS with a threshold-voltage ECO on the routed
-database. The RTL is frozen at commit `b2c8c3a`. In run f02 setup, hold, DRC, LVS, routing,
-equivalence, the gate-level bench, crossings, power and IR drop pass in sign-off, and the
-project's own checks pass on the final database.
+database. The RTL is frozen again at commit `a25131e`: short packets now share a bank (design
+review D1, E1 to E3), which brings the mixed-size traffic within the block and packet rates, and
+the GHASH digit sources are held in four copies, which removed the slew misses of run f02. Run
+f03 signs the block off (SIGNOFF PASS of `signoff/psprx.toml`), and the project's own checks pass
+on its final database (four-state 21 of 21, key bound 4 of 4, floorplan rules, scan flush 9 of
+9).
 
-Open, and listed in `signoff/pending`: two clock pins at 62.9 ps of slew against 60 ps, and 41
-pins on four high-fanout GHASH nets above Liberty's slew limit, which need buffers that a
-threshold-voltage ECO cannot add; the rate of mixed 4,096-byte and 41-byte traffic (design review
-D1), which misses the stated rates because each bank holds one packet; the Vt recovery ECO; and
-the hand-off views. Hold at FF is met by 0.1 ps only. Detailed routing takes two hours on 12
-threads. So the block is not signed off.
+Open:
 
-At commit `da89790` the tree stage gives far registers a clock buffer of their own and the route
-stage runs `repair_design` on the global routes, aimed at the two open items. Those scripts
-have been run to global routing only (setup at SS −19.3 ps after repair, against −105.1 ps in
-c02), so `make signoff` at that commit reroutes the block (about two and a half hours) and its
-result is not yet known. The figures above are from the layout of `0c64327`.
+- The Vt recovery ECO (`psprx_vt`), the hand-off views and the integration notes have not yet run
+  on the layout of f03 (`signoff/pending`, row `vt_mix`).
+- Hold at FF is met by 0.4 ps. The route stage repairs hold to 10 ps on global routes, but
+  extraction after detailed routing takes that back, and only threshold-voltage swaps follow.
+- The worst static drop, 2.40%, lies at one clock buffer in the channel between banks B2 and B3
+  and passes the 3% limit, but exceeds the 2% that the specification budgets for the block's own
+  drop (99.9% of the cells are within 0.96%). The M9 pitch was doubled to 10.8 µm to free tracks,
+  and detailed routing took 1 hour 56 minutes on 12 threads against 2 hours 3 minutes for f01,
+  so the sparser grid gained little.
+- Detailed routing still takes about two hours.
+
+A `make signoff` at the commit after the record, from the same checkout, was started to confirm
+the verdict against the committed `runs/signoff.csv`; its result is given in `runs/runs.rst`
+once it has finished.
 
 The design is flat, so no flat timing across a hierarchy is needed. The SDC sets no slew limit on
 clock paths (`set_max_transition -clock_path`), so no project script reads clock-path slew;
