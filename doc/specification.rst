@@ -519,6 +519,9 @@ budget. The drop along a rail between two stacks grows with the square of the pi
 current of a stack with the pitch. A vectorless comparison of the two pitches on the same
 netlist and placement (run g01) gave 2.0 times the worst drop and 2.5 times the average drop at
 10.8 µm, about 1.7% expected at sign-off, so the pitch is 10.8 µm a net, with half the stacks.
+Run f03 measured 2.40% at worst, which meets the 3% limit but not the block's budget. The spot
+is one clock buffer in the channel between banks B2 and B3, while 99.9% of the cells see less
+than 0.96%, so the M9 straps over the bank channels must be closer than the 10.8 µm pitch.
 
 The parent's grid crosses the block east-west above M9 with straps that alternate between VDD and
 VSS every 10 µm, so that each net has a strap every 20 µm, at y = 10 + 20n µm for VDD and
