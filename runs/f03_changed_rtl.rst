@@ -17,7 +17,16 @@ matched a failure, and because the record still held the figures of f02. With th
    SIGNOFF PASS psprx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 and the project's checks passed on the final database (four-state 21 of 21, key bound 4 of 4,
-``check_floorplan: PASS``, scan flush 9 of 9, 9,528 flops on 8 chains of 1,191).
+``check_floorplan: PASS``, scan flush 9 of 9, 9,528 flops on 8 chains of 1,191). ``make signoff``
+at ``05ac0e8``, with the renewed record, then ran in the same clean checkout, rebuilt nothing,
+and gave
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS psprx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every own check passing and make's exit status 0.
 
 1 Stages
 ========

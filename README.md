@@ -15,7 +15,8 @@ The figures below come from run f03. A clean checkout of commit `1d272c8` built 
 the RTL frozen at `a25131e` with `make route` and `make signoff` (`THREADS` = 4,
 `ROUTE_THREADS` = 12), and `signoff run signoff/psprx.toml --record` at commit `bb7b923` judged
 that layout in both modes at SS, TT and FF: SIGNOFF PASS, 28 checks passed, none open
-(`runs/signoff.csv`). The project's own checks passed on the same layout. Runs are listed in
+(`runs/signoff.csv`). The project's own checks passed on the same layout, and a later
+`make signoff` at `05ac0e8` confirmed the verdict. Runs are listed in
 `runs/runs.rst`, and f03 is recorded in `runs/f03_changed_rtl.rst`.
 
 | Target | Specification | Measured | Source |
@@ -68,9 +69,9 @@ Open:
   so the sparser grid gained little.
 - Detailed routing still takes about two hours.
 
-A `make signoff` at the commit after the record, from the same checkout, was started to confirm
-the verdict against the committed `runs/signoff.csv`; its result is given in `runs/runs.rst`
-once it has finished.
+`make signoff` at commit `05ac0e8`, which holds the renewed `runs/signoff.csv`, was then run from
+the same clean checkout. It found the layout up to date and gave SIGNOFF PASS with 29 checks
+passed (the record within 2% on all 24 figures), and every own check passed; make exited 0.
 
 The design is flat, so no flat timing across a hierarchy is needed. The SDC sets no slew limit on
 clock paths (`set_max_transition -clock_path`), so no project script reads clock-path slew;
