@@ -32,13 +32,14 @@ four-state:
 scan-flush: $(BUILD)/4_place.odb
 	$(PYTHON) tests/scan_flush.py $(BUILD)/4_place.odb
 
-test: model-test bench key-bound four-state
+test: model-test bench key-bound four-state vt-mix-test
 
 # ----------------------------------------------------------------------------
 # Implementation stages
 # ----------------------------------------------------------------------------
 include flow/flow.mk
 include flow/route.mk
+include flow/vt.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -57,16 +58,26 @@ ci: test ci-flow
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole level from RTL to GDS, the sign-off command and the project's own
-# checks on the final layout. It takes hours and runs outside CI. Every check
-# runs even when an earlier one fails, and the target fails if any did.
+# checks on the final layout, then the Vt recovery ECO on that layout, its
+# sign-off and its mix. It takes hours and runs outside CI. Every check runs
+# even when an earlier one fails, and the target fails if any did. Each
+# failure is marked in a file, since each line runs in a shell of its own,
+# and each sub-make has a line to itself so that make -n runs nothing else.
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+
 signoff: finish
-	@status=0; \
-	signoff run signoff/psprx.toml -j $(THREADS) || status=1; \
-	$(PYTHON) tests/four_state.py || status=1; \
-	$(PYTHON) tests/key_bound.py || status=1; \
-	openroad -python -exit flow/check_floorplan.py $(BUILD)/6_final.odb || status=1; \
-	$(PYTHON) tests/scan_flush.py $(BUILD)/6_final.odb || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	@signoff run signoff/psprx.toml -j $(THREADS) || touch $(SIGNOFF_FAILED)
+	@$(PYTHON) tests/four_state.py || touch $(SIGNOFF_FAILED)
+	@$(PYTHON) tests/key_bound.py || touch $(SIGNOFF_FAILED)
+	@openroad -python -exit flow/check_floorplan.py $(BUILD)/6_final.odb || touch $(SIGNOFF_FAILED)
+	@$(PYTHON) tests/scan_flush.py $(BUILD)/6_final.odb || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory eco-vt || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory vt-sources || touch $(SIGNOFF_FAILED)
+	@signoff run signoff/psprx_vt.toml -D build=$(VT_BUILD) -D frozen=$(patsubst %/,%,$(dir $(FROZEN))) -j $(THREADS) \
+	  || touch $(SIGNOFF_FAILED)
+	@$(PYTHON) eco/vt_mix.py $(VT_BUILD)/6_final.v --before $(FROZEN_V) || touch $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: at least one check failed"; exit 1; fi
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(VT_BUILD) $(VIEWS)

@@ -1,0 +1,488 @@
+.. ============================================================================
+.. integration.rst  integration notes for the NIC's chip team
+.. ============================================================================
+
+=========================
+psprx integration notes
+=========================
+
+1 Block
+=======
+
+``psprx`` is one of the eight PSP receive engines of the SmartNIC. It takes PSP packets from the
+parser on a 128-bit AXI4-Stream on its west edge, checks the AES-GCM tag and the virtualization
+cookie of each, and sends the decrypted payload to the host pipeline on a 128-bit AXI4-Stream on
+its south edge. It is a flat, L-shaped ASAP7 hard macro with one clock, ``clk``, at 909 ps at
+SS, 0.63 V, 100 C. It contains four ``fakeram_256x128`` packet banks and one ``fakeram_256x64``
+cookie table. What is seen at the ports is specified in the psprx interface document, and the
+design in the psprx block specification.
+
+The views handed over are those of the Vt recovery ECO (``psprx_vt``). It starts from the frozen
+routed database of the block and moves cells with slack to a slower threshold-voltage flavour
+of the same footprint, so the placement, the wiring, the pins and the clock tree are those of the
+frozen block. Figures marked f03 come from the signed-off layout of the frozen RTL (commit
+``a25131e``). The recovery has been tried only on the earlier layout of run f02 (RTL of commit
+``b2c8c3a``), and figures marked v01 come from that trial. They are taken again from the
+recovered f03 layout before release, and the pin places, latency and leakage may change with it.
+
+2 Instantiation
+===============
+
+The macro is listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Cell and module name
+     - ``psprx``
+   * - LEF class
+     - ``BLOCK``, size 193.05 × 193.05 µm (bounding box of the L)
+   * - Orientation of the views
+     - R0
+   * - Signal layers
+     - M1 to M7, pins on M4 (west) and M5 (south)
+   * - Supply
+     - ``VDD`` and ``VSS`` on M9 straps, 0.7 V nominal at TT
+   * - Parameters
+     - none; ``ROUND_UNITS`` is fixed inside the block
+
+The block is instantiated as below. Every port must be connected, ``scan_en`` held at 0 in
+functional operation.
+
+.. code-block:: systemverilog
+
+   psprx u_psprx (
+     .clk           (clk),
+     .rst_n         (rst_n),
+     .s_axis_tdata  (rx_tdata),    // [127:0]
+     .s_axis_tkeep  (rx_tkeep),    // [15:0]
+     .s_axis_tlast  (rx_tlast),
+     .s_axis_tvalid (rx_tvalid),
+     .s_axis_tuser  (rx_tuser),    // [8:0]
+     .s_axis_tready (rx_tready),
+     .m_axis_tdata  (host_tdata),  // [127:0]
+     .m_axis_tkeep  (host_tkeep),  // [15:0]
+     .m_axis_tlast  (host_tlast),
+     .m_axis_tvalid (host_tvalid),
+     .m_axis_tuser  (host_tuser),  // [16:0]
+     .m_axis_tready (host_tready),
+     .scan_en       (scan_en),
+     .scan_in       (scan_in),     // [7:0]
+     .scan_out      (scan_out)     // [7:0]
+   );
+
+3 Pins
+======
+
+The signal pins are listed by edge in the following table, read from the database of v01 with
+``flow/views_pins.py``. Positions are pin centres along the edge from the die's south-west
+corner. Each pin is 0.192 µm long and 0.024 µm wide, on an M4 track on the west edge and an M5
+track on the south edge. Within a bus the pins run in bit order, bit 0 at the south end of a
+west-edge bus and at the west end of a south-edge bus. Their spacing varies between the two
+values given because each pin lies on a track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 9 9 8 12 12 18
+
+   * - Edge
+     - Port
+     - Dir
+     - Layer
+     - Pins
+     - From (µm)
+     - To (µm)
+     - Pitch (µm)
+   * - west
+     - ``scan_en``
+     - in
+     - M4
+     - 1
+     - 106.284
+     - 106.284
+     - single pin
+   * - west
+     - ``scan_in``
+     - in
+     - M4
+     - 8
+     - 106.524
+     - 108.156
+     - 0.192 to 0.240
+   * - west
+     - ``rst_n``
+     - in
+     - M4
+     - 1
+     - 108.396
+     - 108.396
+     - single pin
+   * - west
+     - ``clk``
+     - in
+     - M4
+     - 1
+     - 108.588
+     - 108.588
+     - single pin
+   * - west
+     - ``s_axis_tvalid``
+     - in
+     - M4
+     - 1
+     - 108.828
+     - 108.828
+     - single pin
+   * - west
+     - ``s_axis_tlast``
+     - in
+     - M4
+     - 1
+     - 109.068
+     - 109.068
+     - single pin
+   * - west
+     - ``s_axis_tuser``
+     - in
+     - M4
+     - 9
+     - 109.308
+     - 111.180
+     - 0.192 to 0.240
+   * - west
+     - ``s_axis_tready``
+     - out
+     - M4
+     - 1
+     - 111.372
+     - 111.372
+     - single pin
+   * - west
+     - ``s_axis_tkeep``
+     - in
+     - M4
+     - 16
+     - 111.612
+     - 115.116
+     - 0.192 to 0.240
+   * - west
+     - ``s_axis_tdata``
+     - in
+     - M4
+     - 128
+     - 115.308
+     - 144.780
+     - 0.192 to 0.240
+   * - south
+     - ``m_axis_tdata``
+     - out
+     - M5
+     - 128
+     - 125.676
+     - 173.964
+     - 0.336 to 0.384
+   * - south
+     - ``m_axis_tkeep``
+     - out
+     - M5
+     - 16
+     - 174.348
+     - 180.060
+     - 0.336 to 0.384
+   * - south
+     - ``m_axis_tuser``
+     - out
+     - M5
+     - 17
+     - 180.444
+     - 186.540
+     - 0.336 to 0.384
+   * - south
+     - ``m_axis_tlast``
+     - out
+     - M5
+     - 1
+     - 186.876
+     - 186.876
+     - single pin
+   * - south
+     - ``m_axis_tvalid``
+     - out
+     - M5
+     - 1
+     - 187.260
+     - 187.260
+     - single pin
+   * - south
+     - ``m_axis_tready``
+     - in
+     - M5
+     - 1
+     - 187.644
+     - 187.644
+     - single pin
+   * - south
+     - ``scan_out``
+     - out
+     - M5
+     - 8
+     - 188.028
+     - 190.716
+     - 0.384
+
+No pin lies on the north or east edge or on the notch.
+
+4 Outline and notch
+===================
+
+The outline is a square of 193.05 µm less the north-east notch, which the NIC keeps for the
+transmit engine's key cache. Its figures are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - (0, 0) to (193.05, 193.05) µm
+   * - Core
+     - (2.16, 2.16) to (190.89, 190.89) µm, less the notch
+   * - Notch
+     - (115.83, 106.11) µm to the north-east corner, 77.22 × 86.94 µm
+   * - Area of the L
+     - 30,554 µm² of die, of which the five SRAMs take 6,320 µm²
+
+The notch holds no cell, pin, strap, wire or fill of the block on any layer, in the GDS as in
+the database, and the block's M9 straps stop at its lower edge. LEF has no rectilinear size, so
+the abstract gives the bounding box as its size and cuts its layer obstructions back to the L.
+The parent's tools must take the notch from those obstructions, or from a placement and routing
+halo of its own, and not from the size.
+
+5 Clock
+=======
+
+``clk`` is the only clock. Its period is 909 ps in functional mode (``scan_en`` = 0) and 10 ns in
+scan shift (``scan_en`` = 1). The constraints carry 27 ps of setup and 8 ps of hold uncertainty
+and 5% OCV derates. The block's latency from the ``clk`` pin to its 8,861 registers is listed in
+the following table. It is taken with an ideal edge at the pin, as in the timing models, and
+midway between early and late arrival as the port budgets count it. The parent's clock driver
+adds its own delay into the pin, which loads it with 15.9 fF at SS, 16.3 fF at TT and 16.8 fF
+at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Run
+   * - SS
+     - 244.5
+     - 219.7
+     - 277.1
+     - v01
+   * - TT
+     - 188.3
+     - 164.7
+     - 220.1
+     - v01
+   * - FF
+     - 157.3
+     - 134.3
+     - 189.8
+     - v01
+
+The SRAM clock pins hang on the same tree about 30 ps at SS ahead of the registers that drive
+them. The Liberty models carry the latency in their arcs, so the parent times the block's pins
+from the ``clk`` pin.
+
+6 Port budgets
+==============
+
+The block's constraints are listed by mode in the following table. Delays outside the block
+count from the mean clock arrival at its registers (section 5), so an input budget of 410 ps is
+the time that the parent may take from that clock edge, through its launching register and
+wiring, to the pin. Every input is driven in the block's own sign-off by a
+``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 20 20
+
+   * - Ports
+     - Mode
+     - Kind
+     - Maximum (ps)
+     - Minimum (ps)
+   * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid``, ``tuser``
+     - func
+     - input
+     - 410
+     - 0
+   * - ``s_axis_tready``
+     - func
+     - output
+     - 410
+     - 0
+   * - ``m_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid``, ``tuser``
+     - func
+     - output
+     - 455
+     - 0
+   * - ``m_axis_tready``
+     - func
+     - input
+     - 455
+     - 0
+   * - ``scan_en``, ``scan_in``
+     - func
+     - input
+     - 410
+     - 0
+   * - ``scan_out``
+     - func
+     - output
+     - 455
+     - 0
+   * - every port but ``rst_n``
+     - shift
+     - input and output
+     - 4,000
+     - 0
+   * - ``rst_n``
+     - func / shift
+     - input
+     - 909 / 4,500 from the pin to the synchronizer
+     - no hold check
+
+``s_axis_tready`` and every egress output come straight from registers near their edge, and
+every ingress input is registered next to its pin.
+
+7 Reset
+=======
+
+``rst_n`` is active low. It is asserted asynchronously and released through a two-stage
+synchronizer, so the parent need not align it to ``clk``. It must stay low for at least 2 rising
+edges of ``clk``. From the moment it falls, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, so no
+beat transfers on either stream. Both streams take ``rst_n`` as their ARESETn, so the parser and
+the host pipeline must be reset with the block, and a packet cut by reset is lost on both sides.
+Counting the first rising edge with ``rst_n`` high as edge 1, the first ingress beat can transfer
+at edge 4.
+
+8 Power
+=======
+
+The block is fed from the parent's straps above M9, which cross it east-west and alternate
+between VDD and VSS every 10 µm, VDD at y = 10 + 20n µm and VSS at y = 20 + 20n µm from the
+die's lower edge. The block connects only where such a strap crosses one of its M9 straps of the
+same net. The grid and its figures are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Item
+     - Value
+     - Run
+   * - M9 straps
+     - 0.48 µm wide, 10.8 µm apart per net, north-south
+     - f03
+   * - Feed points
+     - 135 on VDD, 134 on VSS
+     - f03
+   * - Power on the workload run, at TT
+     - 55.1 mW, of which 37.5 mW in the SRAMs (estimate)
+     - f03
+   * - Static IR drop of the block from its feed points
+     - 2.40% (16.8 mV) on VDD, 1.80% on VSS
+     - f03
+   * - Leakage of the standard cells at TT, no activity, before and after the Vt recovery
+     - 98.17 µW before, 48.10 µW after, 51% less (estimate)
+     - v01
+
+The exact feed points are generated from the database by ``flow/power_sources.py`` and are the
+ones that sign-off uses. The IR budget is 3% of the supply on each rail, of which the
+specification gives 2% to the block, from its feed points to its cells, and 1% to the parent's
+straps and bumps up to the feed points. The parent must therefore hold its own drop to the
+feed points within 1%. The worst drop of f03 lies at one clock buffer between two banks and
+exceeds the block's 2% (section 10). The leakage figures come from the layout of f02 and leave
+out the SRAMs, whose typical-only views state 644.5 µW for the five of them.
+
+9 Views and corners
+===================
+
+``make views`` writes the views of the recovered block into ``build/views/``, as listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``psprx.gds``
+     - With fill. The SRAMs are empty cells of their LEF name.
+   * - Abstract
+     - ``psprx.lef``
+     - ``write_abstract_lef`` with occupied layers obstructed, cut back to the L
+   * - Netlist
+     - ``psprx.v``
+     - Without taps and fill
+   * - Timing models
+     - ``psprx_SS.lib``, ``psprx_TT.lib``, ``psprx_FF.lib``
+     - Functional mode, one corner a session, from the SDC without its driving cell
+   * - Parasitics
+     - ``psprx_SS.spef``, ``psprx_TT.spef``, ``psprx_FF.spef``
+     - The kit has one set of extraction rules, so the three are the same extraction
+   * - Constraints
+     - ``psprx_func.sdc``, ``psprx_shift.sdc``
+     - As the block was signed off, written out by the timer
+
+The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C) libraries
+of all three flavours. The SRAMs have a typical view only, which the constraints derate by 10%
+at every corner, so every figure that rests on them is an estimate.
+
+10 Known limits
+===============
+
+The limits that the integration must allow for are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Limit
+     - Effect
+     - Status
+   * - Decrypt rate
+     - 12.8 bits a cycle with the one round unit built (10 cycles a 128-bit block)
+     - stated
+   * - Packets of mixed size
+     - The block and packet rates hold while at most two banks' worth of packets lie between
+       two large ones (psprx interface, section 7). One 4,096-byte, one 41-byte and two 65-byte
+       packets repeated run at 14.71 cycles a block (f03).
+     - stated
+   * - SRAM views
+     - ``fakeram_256x128`` and ``fakeram_256x64`` have typical Liberty only, so SRAM timing,
+       power and leakage are estimates
+     - stated
+   * - Sign-off
+     - The frozen block of f03 is signed off. Hold at FF is met by 0.4 ps only, and the worst
+       static drop, 2.40%, exceeds the block's 2% share (f03).
+     - open
+   * - Vt recovery
+     - Not yet run on the layout of f03. The figures marked v01 come from the recovery tried on
+       f02, where the mix, timing and frozen checks passed.
+     - open
+   * - Views
+     - Built from v01, whose netlist is of the RTL before the packet slots. The views of the
+       recovered f03 layout replace them.
+     - open

@@ -1,0 +1,146 @@
+# ============================================================================
+# views.tcl  Hand-off timing model, abstract and SDC, one corner
+# ============================================================================
+
+set platform_dir /opt/orfs/flow/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+
+set corner    $::env(VIEW_CORNER)
+set mode      $::env(VIEW_MODE)
+set view_kind $::env(VIEW_KIND)
+set source_dir $::env(VIEW_SOURCE)
+set views_dir  $::env(VIEWS)
+file mkdir $views_dir
+
+set_thread_count [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 4) : 4}]
+
+# ----------------------------------------------------------------------------
+# Libraries of this corner only
+# ----------------------------------------------------------------------------
+# With several corners loaded, write_timing_model gives every view the slow
+# clock-to-output, so each corner has a session of its own.
+suppress_message STA 1212
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt_tag {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt_tag}_1x_220121a.lef
+}
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+# The SRAMs have a typical view only, derated by the SDC at every corner.
+foreach macro {fakeram_256x128 fakeram_256x64} {
+  read_lef $platform_dir/lef/$macro.lef
+  read_liberty $lib_dir/$macro.lib
+}
+
+# ----------------------------------------------------------------------------
+# Final database and constraints
+# ----------------------------------------------------------------------------
+read_db $source_dir/6_final.odb
+read_spef $source_dir/6_final.spef
+set ::clock_tree_built 1
+
+# The timing model is written from the mode's SDC without its
+# set_driving_cell, which write_timing_model would count into every arc
+# (about 25 ps). The SDC view keeps it, as the block was signed off with it.
+set sdc_file constraints/psprx_$mode.sdc
+if {$view_kind eq "liberty"} {
+  set channel [open $sdc_file]
+  set lines {}
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*set_driving_cell\s} $line]} {
+      lappend lines $line
+    }
+  }
+  close $channel
+  set sdc_file $views_dir/psprx_${mode}_${corner}_model.sdc
+  set channel [open $sdc_file w]
+  puts $channel [join $lines "\n"]
+  close $channel
+}
+read_sdc $sdc_file
+if {$view_kind eq "liberty"} {
+  file delete $sdc_file
+}
+
+# set_load is timed wrongly until the parasitics are read again.
+read_spef $source_dir/6_final.spef
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+if {$view_kind eq "liberty"} {
+  write_timing_model -library_name psprx_$corner -cell_name psprx $views_dir/psprx_$corner.lib
+
+  # Register clock arrival as the port budgets count it, midway between
+  # early and late, SRAMs and clock gates left out
+  lassign [::clock_arrival::measure clk] name registers means
+  set arrivals [lmap {pin corners} $registers {expr {[lindex $corners 1] * 1e12}}]
+  set mean [expr {[lindex $means 1] * 1e12}]
+  set channel [open $views_dir/psprx_${corner}_clock.txt w]
+  puts $channel [format "%s  clk register arrival: mean %.1f ps, min %.1f ps, max %.1f ps over %d registers (%s)" \
+    $corner $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals] $source_dir]
+  close $channel
+  puts [format "views: %s clock arrival mean %.1f ps" $corner $mean]
+} else {
+  write_sdc -no_timestamp $views_dir/psprx_$mode.sdc
+  if {$mode eq "func"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/psprx_full.lef
+
+    # The abstract obstructs each occupied layer over the whole die, notch
+    # included. The notch belongs to the parent, so every such obstruction
+    # is cut back to the L: the strip below the notch and the part west of
+    # it.
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set notch ""
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        set notch [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      }
+    }
+    if {$notch eq ""} {
+      error "views: no notch blockage at the north-east corner"
+    }
+    lassign $notch notch_x notch_y
+    set width  [expr {[$die xMax] / double($dbu)}]
+    set height [expr {[$die yMax] / double($dbu)}]
+
+    set channel [open $views_dir/psprx_full.lef]
+    set text [read $channel]
+    close $channel
+    set lines {}
+    set in_obs 0
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obs 1
+      } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        set in_obs 0
+      }
+      if {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+        if {$x1 > $notch_x && $y1 > $notch_y} {
+          if {$x0 != 0 || $y0 != 0 || $x1 != $width || $y1 != $height} {
+            error "views: obstruction $x0 $y0 $x1 $y1 reaches into the notch"
+          }
+          lappend lines "${indent}RECT  0 0 $width $notch_y ;"
+          lappend lines "${indent}RECT  0 $notch_y $notch_x $height ;"
+          continue
+        }
+      }
+      lappend lines $line
+    }
+    set channel [open $views_dir/psprx.lef w]
+    puts -nonewline $channel [join $lines "\n"]
+    close $channel
+    file delete $views_dir/psprx_full.lef
+    puts "views: abstract obstructions cut back to the L, notch from ($notch_x, $notch_y)"
+  }
+}
