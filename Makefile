@@ -7,7 +7,7 @@ BUILD   ?= build/psprx
 THREADS ?= 4
 export THREADS
 
-.PHONY: all test model-test bench key-bound four-state scan-flush cases ci ci-flow early check-floorplan signoff clean
+.PHONY: all test model-test bench key-bound four-state port-probe scan-flush cases ci ci-flow early check-floorplan signoff clean
 
 all: place
 
@@ -29,10 +29,13 @@ key-bound:
 four-state:
 	$(PYTHON) tests/four_state.py
 
+port-probe:
+	$(PYTHON) tb/port_probe.py
+
 scan-flush: $(BUILD)/4_place.odb
 	$(PYTHON) tests/scan_flush.py $(BUILD)/4_place.odb
 
-test: model-test bench key-bound four-state vt-mix-test
+test: model-test bench key-bound four-state port-probe vt-mix-test
 
 # ----------------------------------------------------------------------------
 # Implementation stages
@@ -70,6 +73,7 @@ signoff: finish
 	@signoff run signoff/psprx.toml -j $(THREADS) || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) tests/four_state.py || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) tests/key_bound.py || touch $(SIGNOFF_FAILED)
+	@$(PYTHON) tb/port_probe.py || touch $(SIGNOFF_FAILED)
 	@openroad -python -exit flow/check_floorplan.py $(BUILD)/6_final.odb || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) tests/scan_flush.py $(BUILD)/6_final.odb || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory eco-vt || touch $(SIGNOFF_FAILED)
