@@ -155,3 +155,27 @@ report, a review or a failing test.
      - 8,973
      - 43.3%
      - ``f03_changed_rtl.rst``, figures in ``signoff.csv``
+   * - v01
+     - ``d24737a`` scripts on the layout of f02
+     - Vt recovery ECO, sign-off
+     - 58,781 placed
+     - +5.2
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0
+     - not counted
+     - not counted
+     - ``vt_v01_recovery.txt`` (trial; sign-off failed on f02's own open items and its older RTL)
+   * - v03
+     - ``d24737a`` on the frozen layout of f03
+     - Vt recovery ECO, sign-off
+     - 58,975 placed
+     - +10.0
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 (31,342 stock-class)
+     - not counted
+     - not counted
+     - ``vt_v03_recovery.txt``, figures in ``signoff.csv``

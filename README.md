@@ -41,8 +41,10 @@ that layout in both modes at SS, TT and FF: SIGNOFF PASS, 28 checks passed, none
 | DRC, LVS | clean | no judged DRC marker (31,342 in rules that stock blocks break too); LVS traces metal to the cells' pins; router 0 violations | f03 |
 | Coverage | 90% of lines and branches | 99.59% and 99.34% | f03 |
 | Mutants | 85% and 70% (control) | 93.3% and 95% | f03 |
-| Vt mix after recovery | SLVT at most 28%, RVT at least 33% | not run on this layout | open |
+| Vt mix after recovery (`psprx_vt`) | SLVT at most 28%, RVT at least 33% | SLVT 5.3%, LVT 7.3%, RVT 87.4% of 58,975 cells (frozen: 10.7%, 25.3%, 64.1%) | v03, `runs/vt_f03_mix.txt` |
+| TT leakage, standard cells (estimate, SRAMs left out) | | 102.1 µW frozen, 48.6 µW after recovery | v03, `runs/vt_f03_leakage.txt` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | f03 |
+| Sign-off of the Vt recovery ECO | SIGNOFF PASS | SIGNOFF PASS (setup +10.0 ps at SS, hold +3.8 ps at FF) | v03 |
 
 ## Closed and open
 
@@ -58,8 +60,13 @@ on its final database (four-state 21 of 21, key bound 4 of 4, floorplan rules, s
 
 Open:
 
-- The Vt recovery ECO (`psprx_vt`), the hand-off views and the integration notes have not yet run
-  on the layout of f03 (`signoff/pending`, row `vt_mix`).
+- The Vt recovery ECO ran on the frozen layout of f03 (run v03, `make eco-vt` with `FROZEN`
+  pointing at that layout). `signoff run signoff/psprx_vt.toml --record` on it, at commit
+  `9df29bb`, gave SIGNOFF PASS with 29 checks passed: no cell added, removed or moved, no net
+  rerouted, 15,637 cells resized, setup +10.0 ps at SS, hold +3.8 ps at FF (both modes). A
+  `make signoff` that builds both levels in one run has not been made. The hand-off views of v03
+  were still being built when this README was written (`make views`), and the integration notes
+  give the pin and latency figures of the trial on the f02 layout. Release 1.0 has not been made.
 - Hold at FF is met by 0.4 ps. The route stage repairs hold to 10 ps on global routes, but
   extraction after detailed routing takes that back, and only threshold-voltage swaps follow.
 - The worst static drop, 2.40%, lies at one clock buffer in the channel between banks B2 and B3
@@ -85,11 +92,19 @@ The test command, which CI runs, is
 
 It runs the model's self-test, `signoff run signoff/psprx.toml --only
 lock,design,bench,mutants,coverage`, the key bound script (`tests/key_bound.py`) and the
-four-state reset simulation (`tests/four_state.py`). `make place` runs synthesis, floorplan, power grid and placement into
-`build/psprx/`, and `make ci` adds the early sign-off, the floorplan check and the scan flush.
-`make cts`, `make route`, `make eco` and `make finish` continue to the GDS, and `make signoff`
+four-state reset simulation (`tests/four_state.py`) and the Vt-mix check against its two bad
+netlists (`make vt-mix-test`). `make place` runs synthesis, floorplan, power grid and placement
+into `build/psprx/`, and `make ci` adds the early sign-off, the floorplan check and the scan
+flush. `make cts`, `make route`, `make eco` and `make finish` continue to the GDS. `make eco-vt`
+runs the Vt recovery ECO on the frozen database (`FROZEN`, by default `build/psprx/6_final.odb`)
+into `build/psprx_vt/`, and `make views` builds the hand-off views from it into `build/views/`:
+GDS, LEF abstract, Liberty for SS, TT and FF (one corner a session, from an SDC without
+`set_driving_cell`), the netlist, SPEF for each corner and the SDC of each mode. `make signoff`
 runs the whole level, the sign-off command and the project's own checks (four-state simulation,
-key bound, floorplan and scan rules, scan flush), each of which fails when it cannot run. A trial
+key bound, floorplan and scan rules, scan flush), then the ECO, its sign-off
+(`signoff/psprx_vt.toml`) and its Vt mix, each of which fails when it cannot run. The bank port
+probe (`tb/port_probe.py`) binds a port monitor to the RTL bench outside sign-off and checks the
+grant order and one grant a bank a cycle in every run (`make port-probe`, part of `make test` and `make signoff`). A trial
 layout in another folder is judged with `signoff run signoff/psprx.toml -D build=FOLDER`. `make cases`
 rewrites the bench vectors in `tests/cases/` from the model.
 
@@ -102,11 +117,12 @@ The tools needed are the installed `signoff` command (the project's sign-off), Y
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | top-level testbench, SRAM overwrite models, key latency monitor |
+| `tb/` | top-level testbench, SRAM overwrite models, key latency and bank port monitors |
 | `model/` | Python reference model and its self-test |
 | `tests/` | bench vector generator, vectors and project check scripts |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD scripts, one a stage, and `flow.mk` |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and the make rules of the stages |
+| `eco/` | Vt recovery ECO, Vt-mix check and leakage script |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table and run records |
