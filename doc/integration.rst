@@ -21,9 +21,9 @@ The views handed over are those of the Vt recovery ECO (``psprx_vt``). It starts
 routed database of the block and moves cells with slack to a slower threshold-voltage flavour
 of the same footprint, so the placement, the wiring, the pins and the clock tree are those of the
 frozen block. Figures marked f03 come from the signed-off layout of the frozen RTL (commit
-``a25131e``). The recovery has been tried only on the earlier layout of run f02 (RTL of commit
-``b2c8c3a``), and figures marked v01 come from that trial. They are taken again from the
-recovered f03 layout before release, and the pin places, latency and leakage may change with it.
+``a25131e``), and figures marked v03 from the recovery on that layout (``make views``). Figures
+marked v01 come from a trial of the recovery on the earlier layout of run f02 (RTL of commit
+``b2c8c3a``) and are to be taken again from v03 before release.
 
 2 Instantiation
 ===============
@@ -267,7 +267,7 @@ halo of its own, and not from the size.
 
 ``clk`` is the only clock. Its period is 909 ps in functional mode (``scan_en`` = 0) and 10 ns in
 scan shift (``scan_en`` = 1). The constraints carry 27 ps of setup and 8 ps of hold uncertainty
-and 5% OCV derates. The block's latency from the ``clk`` pin to its 8,861 registers is listed in
+and 5% OCV derates. The block's latency from the ``clk`` pin to its 9,530 registers is listed in
 the following table. It is taken with an ideal edge at the pin, as in the timing models, and
 midway between early and late arrival as the port budgets count it. The parent's clock driver
 adds its own delay into the pin, which loads it with 15.9 fF at SS, 16.3 fF at TT and 16.8 fF
@@ -283,20 +283,20 @@ at FF.
      - Latest (ps)
      - Run
    * - SS
-     - 244.5
-     - 219.7
-     - 277.1
-     - v01
+     - 236.7
+     - 216.9
+     - 259.1
+     - v03
    * - TT
-     - 188.3
-     - 164.7
-     - 220.1
-     - v01
+     - 183.5
+     - 166.7
+     - 207.1
+     - v03
    * - FF
-     - 157.3
-     - 134.3
-     - 189.8
-     - v01
+     - 153.9
+     - 138.9
+     - 178.7
+     - v03
 
 The SRAM clock pins hang on the same tree about 30 ps at SS ahead of the registers that drive
 them. The Liberty models carry the latency in their arcs, so the parent times the block's pins
