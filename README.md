@@ -64,9 +64,10 @@ Open:
   pointing at that layout). `signoff run signoff/psprx_vt.toml --record` on it, at commit
   `9df29bb`, gave SIGNOFF PASS with 29 checks passed: no cell added, removed or moved, no net
   rerouted, 15,637 cells resized, setup +10.0 ps at SS, hold +3.8 ps at FF (both modes). A
-  `make signoff` that builds both levels in one run has not been made. The hand-off views of v03
-  were still being built when this README was written (`make views`), and the integration notes
-  give the pin and latency figures of the trial on the f02 layout. Release 1.0 has not been made.
+  `make signoff` that builds both levels in one run has not been made. `make views` built every
+  hand-off view of v03 (GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC of both
+  modes); the integration notes give v03's clock latency, but still the pin table and some other
+  figures of the trial on the f02 layout. Release 1.0 has not been made.
 - Hold at FF is met by 0.4 ps. The route stage repairs hold to 10 ps on global routes, but
   extraction after detailed routing takes that back, and only threshold-voltage swaps follow.
 - The worst static drop, 2.40%, lies at one clock buffer in the channel between banks B2 and B3
