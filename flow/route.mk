@@ -15,7 +15,7 @@ eco:    $(BUILD)/6_eco_swaps.txt
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/cts.tcl flow/corners.tcl $(COMMON))
+	$(call stamp,flow/cts.tcl flow/scan_restitch.tcl flow/corners.tcl $(COMMON))
 
 $(STAMPS)/route: FORCE
 	$(call stamp,flow/route.tcl flow/corners.tcl $(COMMON))
