@@ -35,7 +35,7 @@ port-probe:
 scan-flush: $(BUILD)/4_place.odb
 	$(PYTHON) tests/scan_flush.py $(BUILD)/4_place.odb
 
-test: model-test bench key-bound four-state port-probe vt-mix-test
+test: model-test bench key-bound four-state port-probe vt-mix-test views-check-test
 
 # ----------------------------------------------------------------------------
 # Implementation stages
@@ -62,10 +62,11 @@ ci: test ci-flow
 # ----------------------------------------------------------------------------
 # The whole level from RTL to GDS, the sign-off command and the project's own
 # checks on the final layout, then the Vt recovery ECO on that layout, its
-# sign-off and its mix. It takes hours and runs outside CI. Every check runs
-# even when an earlier one fails, and the target fails if any did. Each
-# failure is marked in a file, since each line runs in a shell of its own,
-# and each sub-make has a line to itself so that make -n runs nothing else.
+# sign-off and its mix, and the hand-off views with their check. It takes
+# hours and runs outside CI. Every check runs even when an earlier one fails,
+# and the target fails if any did. Each failure is marked in a file, since
+# each line runs in a shell of its own, and each sub-make has a line to
+# itself so that make -n runs nothing else.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
 signoff: finish
@@ -81,6 +82,7 @@ signoff: finish
 	@signoff run signoff/psprx_vt.toml -D build=$(VT_BUILD) -D frozen=$(patsubst %/,%,$(dir $(FROZEN))) -j $(THREADS) \
 	  || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) eco/vt_mix.py $(VT_BUILD)/6_final.v --before $(FROZEN_V) || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory views-check || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: at least one check failed"; exit 1; fi
 
 clean:

@@ -73,10 +73,60 @@ if {$view_kind eq "liberty"} {
 read_spef $source_dir/6_final.spef
 
 # ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The notch is the hard blockage at the die's north-east corner. Returns the
+# notch's south-west corner and the die's width and height, in um.
+proc notch_corner {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set notch ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      set notch [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    }
+  }
+  if {$notch eq ""} {
+    error "views: no notch blockage at the north-east corner"
+  }
+  return [list {*}$notch [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 if {$view_kind eq "liberty"} {
   write_timing_model -library_name psprx_$corner -cell_name psprx $views_dir/psprx_$corner.lib
+
+  # write_timing_model gives the sum of the cells' areas, and the supplies as
+  # signal inputs. The model takes the area of the L (the notch belongs to
+  # the parent), and VDD and VSS become power and ground pins at the
+  # corner's voltage.
+  lassign [notch_corner] notch_x notch_y width height
+  set area [format %.3f [expr {$width * $notch_y + $notch_x * ($height - $notch_y)}]]
+  set channel [open $views_dir/psprx_$corner.lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+    error "views: no nom_voltage in psprx_$corner.lib"
+  }
+  set edits 0
+  incr edits [regsub {(\n\s*nom_voltage\s*:\s*[0-9.]+;)} $text \
+    "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text]
+  incr edits [regsub {(\n    area : )[0-9.]+} $text "\\1$area;" text]
+  foreach {supply type} {VDD primary_power VSS primary_ground} {
+    incr edits [regsub "\n    pin\\(\"$supply\"\\) \\{\n\[^\}\]*\\}" $text \
+      "\n    pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }" text]
+  }
+  if {$edits != 4} {
+    error "views: $edits of 4 edits made to psprx_$corner.lib"
+  }
+  set channel [open $views_dir/psprx_$corner.lib w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "views: psprx_$corner.lib area $area um2 (the L), VDD and VSS as supply pins at $voltage V"
 
   # Register clock arrival as the port budgets count it, midway between
   # early and late, SRAMs and clock gates left out
@@ -97,22 +147,7 @@ if {$view_kind eq "liberty"} {
     # included. The notch belongs to the parent, so every such obstruction
     # is cut back to the L: the strip below the notch and the part west of
     # it.
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set die   [$block getDieArea]
-    set notch ""
-    foreach blockage [$block getBlockages] {
-      set box [$blockage getBBox]
-      if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-        set notch [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-      }
-    }
-    if {$notch eq ""} {
-      error "views: no notch blockage at the north-east corner"
-    }
-    lassign $notch notch_x notch_y
-    set width  [expr {[$die xMax] / double($dbu)}]
-    set height [expr {[$die yMax] / double($dbu)}]
+    lassign [notch_corner] notch_x notch_y width height
 
     set channel [open $views_dir/psprx_full.lef]
     set text [read $channel]

@@ -10,7 +10,7 @@ VT_STAMPS   := $(VT_BUILD)/stamps
 TMPDIR      ?= /tmp
 FROZEN_V    := $(basename $(FROZEN)).v
 
-.PHONY: eco-vt vt-sources vt-mix vt-mix-test vt-leakage views
+.PHONY: eco-vt vt-sources vt-mix vt-mix-test vt-leakage views views-check views-check-test
 
 eco-vt: $(VT_BUILD)/6_final.odb
 
@@ -115,3 +115,31 @@ $(VIEWS)/psprx_func.sdc $(VIEWS)/psprx.lef &: $(VIEW_INPUTS)
 
 $(VIEWS)/psprx_shift.sdc: $(VIEW_INPUTS)
 	$(call run_logged,$(VIEWS),sdc_shift,$(call view_session,SS,shift,sdc))
+
+# The views agree with each other and with their corners (tests/views_check.py)
+views-check: views
+	$(PYTHON) tests/views_check.py $(VIEWS)
+
+# The check must fail, with exit status 1, on each fault of
+# tests/cases/views/bad laid over the good set, with the finding named.
+VIEWS_BAD := ff_slow_delays:does.not.fall.from.SS.to.FF pin_missing:is.None.in.the.model \
+             supply_as_input:VDD.is.no.pg_pin area_of_box:area.100.000 vdd_signal:VDD.has.use.SIGNAL
+
+views-check-test:
+	@status=0; \
+	$(PYTHON) tests/views_check.py tests/cases/views/good > $(TMPDIR)/views_check_good.txt \
+	  && echo "views-check-test: PASS, the good set passes" \
+	  || { echo "views-check-test: FAIL, the good set fails"; cat $(TMPDIR)/views_check_good.txt; status=1; }; \
+	rm -f $(TMPDIR)/views_check_good.txt; \
+	for case in $(VIEWS_BAD); do \
+	  name=$${case%%:*}; finding=$${case##*:}; work=$(TMPDIR)/views_check_$$name; \
+	  rm -rf $$work; cp -r tests/cases/views/good $$work; cp tests/cases/views/bad/$$name/* $$work/; \
+	  $(PYTHON) tests/views_check.py $$work > $$work.txt; result=$$?; \
+	  if [ $$result -eq 1 ] && grep -q "$$finding" $$work.txt && grep -q "^views_check: FAIL" $$work.txt; then \
+	    echo "views-check-test: PASS, $$name fails"; \
+	  else \
+	    echo "views-check-test: FAIL, $$name gave exit status $$result"; cat $$work.txt; status=1; \
+	  fi; \
+	  rm -rf $$work $$work.txt; \
+	done; \
+	exit $$status
