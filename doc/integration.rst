@@ -21,9 +21,8 @@ The views handed over are those of the Vt recovery ECO (``psprx_vt``). It starts
 routed database of the block and moves cells with slack to a slower threshold-voltage flavour
 of the same footprint, so the placement, the wiring, the pins and the clock tree are those of the
 frozen block. Figures marked f03 come from the signed-off layout of the frozen RTL (commit
-``a25131e``), and figures marked v03 from the recovery on that layout (``make views``). Figures
-marked v01 come from a trial of the recovery on the earlier layout of run f02 (RTL of commit
-``b2c8c3a``) and are to be taken again from v03 before release.
+``a25131e``), and figures marked v03 from the recovery on that layout and the views that
+``make views`` built from it.
 
 2 Instantiation
 ===============
@@ -77,7 +76,7 @@ functional operation.
 3 Pins
 ======
 
-The signal pins are listed by edge in the following table, read from the database of v01 with
+The signal pins are listed by edge in the following table, read from the database of v03 with
 ``flow/views_pins.py``. Positions are pin centres along the edge from the die's south-west
 corner. Each pin is 0.192 µm long and 0.024 µm wide, on an M4 track on the west edge and an M5
 track on the south edge. Within a bus the pins run in bit order, bit 0 at the south end of a
@@ -254,7 +253,8 @@ transmit engine's key cache. Its figures are listed in the following table.
    * - Notch
      - (115.83, 106.11) µm to the north-east corner, 77.22 × 86.94 µm
    * - Area of the L
-     - 30,554 µm² of die, of which the five SRAMs take 6,320 µm²
+     - 30,554.8 µm² of die, of which the five SRAMs take 6,320 µm²; the timing models give this
+       area
 
 The notch holds no cell, pin, strap, wire or fill of the block on any layer, in the GDS as in
 the database, and the block's M9 straps stop at its lower edge. LEF has no rectilinear size, so
@@ -270,8 +270,8 @@ scan shift (``scan_en`` = 1). The constraints carry 27 ps of setup and 8 ps of h
 and 5% OCV derates. The block's latency from the ``clk`` pin to its 9,530 registers is listed in
 the following table. It is taken with an ideal edge at the pin, as in the timing models, and
 midway between early and late arrival as the port budgets count it. The parent's clock driver
-adds its own delay into the pin, which loads it with 15.9 fF at SS, 16.3 fF at TT and 16.8 fF
-at FF.
+adds its own delay into the pin, which loads it with 18.5 fF at SS, 18.9 fF at TT and 19.4 fF
+at FF (v03).
 
 .. list-table::
    :header-rows: 1
@@ -403,16 +403,16 @@ same net. The grid and its figures are listed in the following table.
      - 2.40% (16.8 mV) on VDD, 1.80% on VSS
      - f03
    * - Leakage of the standard cells at TT, no activity, before and after the Vt recovery
-     - 98.17 µW before, 48.10 µW after, 51% less (estimate)
-     - v01
+     - 102.13 µW before, 48.63 µW after, 52% less (estimate)
+     - v03
 
 The exact feed points are generated from the database by ``flow/power_sources.py`` and are the
 ones that sign-off uses. The IR budget is 3% of the supply on each rail, of which the
 specification gives 2% to the block, from its feed points to its cells, and 1% to the parent's
 straps and bumps up to the feed points. The parent must therefore hold its own drop to the
 feed points within 1%. The worst drop of f03 lies at one clock buffer between two banks and
-exceeds the block's 2% (section 10). The leakage figures come from the layout of f02 and leave
-out the SRAMs, whose typical-only views state 644.5 µW for the five of them.
+exceeds the block's 2% (section 10). The leakage figures come from the layout of f03 and its
+recovery, and leave out the SRAMs, whose typical-only views state 644.5 µW for the five of them.
 
 9 Views and corners
 ===================
@@ -438,7 +438,8 @@ following table.
      - Without taps and fill
    * - Timing models
      - ``psprx_SS.lib``, ``psprx_TT.lib``, ``psprx_FF.lib``
-     - Functional mode, one corner a session, from the SDC without its driving cell
+     - Functional mode, one corner a session, from the SDC without its driving cell; area of
+       the L; ``VDD`` and ``VSS`` as power and ground pins at the corner's voltage
    * - Parasitics
      - ``psprx_SS.spef``, ``psprx_TT.spef``, ``psprx_FF.spef``
      - The kit has one set of extraction rules, so the three are the same extraction
@@ -447,7 +448,12 @@ following table.
      - As the block was signed off, written out by the timer
 
 The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C) libraries
-of all three flavours. The SRAMs have a typical view only, which the constraints derate by 10%
+of all three flavours. ``tests/views_check.py`` (run by ``make signoff``) checks that the netlist,
+the abstract and the three models have the same ports bit by bit with the same directions, that
+each model is of its corner and gives the area of the L, that every output has its
+clock-to-output arc and every stream input its setup and hold arcs, and that those delays fall
+from SS to TT to FF; on the views of v03 it passed with 339 signal bits and 30,554.796 µm².
+The models cover the functional mode only; scan shift is timed from ``psprx_shift.sdc``. The SRAMs have a typical view only, which the constraints derate by 10%
 at every corner, so every figure that rests on them is an estimate.
 
 10 Known limits
@@ -474,15 +480,15 @@ The limits that the integration must allow for are listed in the following table
      - ``fakeram_256x128`` and ``fakeram_256x64`` have typical Liberty only, so SRAM timing,
        power and leakage are estimates
      - stated
-   * - Sign-off
-     - The frozen block of f03 is signed off. Hold at FF is met by 0.4 ps only, and the worst
-       static drop, 2.40%, exceeds the block's 2% share (f03).
+   * - Hold margin
+     - Hold at FF is met by 3.8 ps after the recovery (v03) and by 0.4 ps in the frozen block
+       (f03), inside the block. A flat timing of the parent with the block's netlist and SPEF
+       can read the block's own hold paths a few picoseconds worse than the block alone, and
+       may then show misses inside it; the models hide those paths, and time only the ports.
      - open
-   * - Vt recovery
-     - Not yet run on the layout of f03. The figures marked v01 come from the recovery tried on
-       f02, where the mix, timing and frozen checks passed.
-     - open
-   * - Views
-     - Built from v01, whose netlist is of the RTL before the packet slots. The views of the
-       recovered f03 layout replace them.
+   * - Static drop
+     - The worst static drop, 2.40% (16.8 mV at one clock buffer between banks B2 and B3),
+       passes the 3% limit but exceeds the block's 2% share of it (f03); 99.9% of the cells lie
+       within 0.96%. With the parent's full 1% on top, that cell would see 3.4%, above the 3%
+       of the budget: at that spot the parent has 0.6% left for its own drop to the feed points.
      - open
