@@ -22,7 +22,9 @@ routed database of the block and moves cells with slack to a slower threshold-vo
 of the same footprint, so the placement, the wiring, the pins and the clock tree are those of the
 frozen block. Figures marked f03 come from the signed-off layout of the frozen RTL (commit
 ``a25131e``), and figures marked v03 from the recovery on that layout and the views that
-``make views`` built from it.
+``make views`` built from it. Release 1.0 (commit ``611562a``) rebuilt both from an empty build
+with ``make signoff`` (run rel1): the same layout, the same figures, and views that pass
+``tests/views_check.py``.
 
 2 Instantiation
 ===============

@@ -179,3 +179,27 @@ report, a review or a failing test.
      - not counted
      - not counted
      - ``vt_v03_recovery.txt``, figures in ``signoff.csv``
+   * - v04
+     - ``a5256f4`` in the checkout of f03
+     - ``make signoff`` of both levels, ECO rebuilt
+     - 58,975 placed
+     - +10.0
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 (31,342 stock-class)
+     - 8,973
+     - not counted
+     - ``rel1_release.rst``
+   * - rel1
+     - ``611562a`` (release 1.0), clean checkout, empty build
+     - ``make signoff`` of both levels, views
+     - 54,916 synthesized, 58,975 placed
+     - +12.7 (``psprx``), +10.0 (``psprx_vt``)
+     - 0
+     - +0.4 / +3.8 (FF)
+     - 0
+     - 0 (31,342 stock-class)
+     - 8,973
+     - 43.3%
+     - ``rel1_release.rst``
