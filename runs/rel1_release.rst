@@ -100,7 +100,11 @@ The figures that sign-off printed for the two levels are
              six_short_rate_ratio=0.88493 bench_packet_cycles=38 payload_block_cycles=5
    psprx_vt  setup_slack_ns=0.009997 hold_slack_ns=0.003807 power_mw=54.678 cell_area_um2=8973.1
 
-equal to those of f03 and v03 in ``signoff.csv``. The clock latency of the views is that of v03
+equal to those of f03 and v03 in ``signoff.csv``. Compared item by item, both sign-off reports
+equal those of f03 and v03 in every check's items and figures, apart from run times, the
+record check (which f03 and v03, written with ``--record``, did not run) and the hash of the
+block's GDS; the two GDS files are equal record for record once the dates in their library and
+structure headers are left aside. The ECO's database hashes the same as v03's. The clock latency of the views is that of v03
 (mean 236.7 ps at SS, 183.5 at TT, 153.9 at FF over 9,530 registers). The three surviving mutants
 are those of f03 (9, 12, 92). Not run in rel1: ``make test``'s own bad-input tests
 (``vt-mix-test``, ``views-check-test``), which CI runs; ``.ci/run`` passed on a clean clone of
