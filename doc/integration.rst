@@ -438,10 +438,14 @@ following table.
    * - Netlist
      - ``psprx.v``
      - Without taps and fill
-   * - Timing models
-     - ``psprx_SS.lib``, ``psprx_TT.lib``, ``psprx_FF.lib``
-     - Functional mode, one corner a session, from the SDC without its driving cell; area of
-       the L; ``VDD`` and ``VSS`` as power and ground pins at the corner's voltage
+   * - Timing models, functional
+     - ``psprx_func_SS.lib``, ``psprx_func_TT.lib``, ``psprx_func_FF.lib``
+     - Mode ``func``, one mode and corner a session, from the SDC without its driving cell;
+       area of the L; ``VDD`` and ``VSS`` as power and ground pins at the corner's voltage
+   * - Timing models, scan shift
+     - ``psprx_shift_SS.lib``, ``psprx_shift_TT.lib``, ``psprx_shift_FF.lib``
+     - Mode ``shift``, written in the same way, with the case value of ``scan_en`` moved to the
+       scan flops
    * - Parasitics
      - ``psprx_SS.spef``, ``psprx_TT.spef``, ``psprx_FF.spef``
      - The kit has one set of extraction rules, so the three are the same extraction
@@ -449,14 +453,75 @@ following table.
      - ``psprx_func.sdc``, ``psprx_shift.sdc``
      - As the block was signed off, written out by the timer
 
+The functional models time the block in operation, with ``scan_en`` at 0 and ``clk`` at 909 ps.
+The shift models time scan shift, with ``scan_en`` at 1 and ``clk`` at 10 ns. The chip loads the
+models of the mode that it times. Each library is named by mode and corner (``psprx_func_SS``,
+``psprx_shift_SS`` and so on), and its cell is ``psprx``.
+
+The scan arcs of the shift models are listed in the following table. The figures were read from
+the models that ``make views`` built from the ECO database of run rel1, which is that of v03.
+Each range covers the eight bits of the port and both edges of the data. Clock-to-output is
+taken at 5.76 fF, the table point nearest to the 5 fF load of the block's own sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Port
+     - Arc to or from ``clk`` rise
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``scan_in``
+     - setup
+     - −87.1 to −47.8
+     - −84.2 to −57.4
+     - −80.6 to −64.0
+   * - ``scan_in``
+     - hold
+     - 90.4 to 146.8
+     - 91.5 to 118.5
+     - 88.0 to 110.3
+   * - ``scan_out``
+     - clock to output
+     - 471.4 to 641.3
+     - 342.1 to 463.8
+     - 267.7 to 371.9
+   * - ``scan_en``
+     - setup
+     - 1,448.0 to 1,452.1
+     - 1,102.6 to 1,143.7
+     - 911.8 to 966.1
+   * - ``scan_en``
+     - hold
+     - −542.2 to −525.5
+     - −416.6 to −397.7
+     - −349.2 to −327.7
+
+``scan_en`` is timed to the SE pins of the 37 clock gates, which must be open before the first
+shift edge. Its paths to the scan flops are held at 1 in the model, as in shift. The arcs of
+``scan_in`` and ``scan_out`` equal those of the functional models, because the kit's scan flop
+has a setup and a hold check of SI that no value of SE disables. The two sets of models
+therefore differ only in the arcs of ``scan_en`` (and by less than 0.002 ps in the clock tree arcs).
+
+In OpenSTA, a case value of 1 on the SE pin of an ``ICGx1_ASAP7_75t_R`` stops the rising clock
+edge at its output. With the case on ``scan_en`` that ``psprx_shift.sdc`` sets, the 6,027
+registers behind the clock gates get no rising clock edge. Five ``scan_in`` bits then lose their
+setup and hold arcs and five ``scan_out`` bits their clock-to-output arcs, and ``scan_en``, a
+constant there, has no arc.
+The shift models are therefore written with the case on the SE pins of the 9,528 scan flops
+instead, which clocks all 9,530 registers. A flat timing of the shift mode in OpenSTA with
+``psprx_shift.sdc`` needs the same change.
+
 The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C) libraries
 of all three flavours. ``tests/views_check.py`` (run by ``make signoff``) checks that the netlist,
-the abstract and the three models have the same ports bit by bit with the same directions, that
-each model is of its corner and gives the area of the L, that every output has its
-clock-to-output arc and every stream input its setup and hold arcs, and that those delays fall
-from SS to TT to FF; on the views of v03 it passed with 339 signal bits and 30,554.796 µm².
-The models cover the functional mode only; scan shift is timed from ``psprx_shift.sdc``. The SRAMs have a typical view only, which the constraints derate by 10%
-at every corner, so every figure that rests on them is an estimate.
+the abstract and the six models have the same ports bit by bit with the same directions, and
+that each model is of its mode and corner and gives the area of the L. It also checks that every
+output has its clock-to-output arc, that every stream input has its setup and hold arcs in the
+functional models and every ``scan_in`` bit and ``scan_en`` theirs in the shift models, and that
+those delays fall from SS to TT to FF in each mode. On the views built from rel1's ECO database
+it passed with 339 signal bits and 30,554.796 µm². The SRAMs have a typical view only, which the
+constraints derate by 10% at every corner, so every figure that rests on them is an estimate.
 
 10 Known limits
 ===============

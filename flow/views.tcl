@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl  Hand-off timing model, abstract and SDC, one corner
+# views.tcl  Hand-off timing model, abstract and SDC of one mode
 # ============================================================================
 
 set platform_dir /opt/orfs/flow/platforms/asap7
@@ -18,7 +18,7 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 4) :
 # Libraries of this corner only
 # ----------------------------------------------------------------------------
 # With several corners loaded, write_timing_model gives every view the slow
-# clock-to-output, so each corner has a session of its own.
+# clock-to-output, so each mode and corner has a session of its own.
 suppress_message STA 1212
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -72,6 +72,24 @@ if {$view_kind eq "liberty"} {
 # set_load is timed wrongly until the parasitics are read again.
 read_spef $source_dir/6_final.spef
 
+# A case value of 1 on the SE pin of an ICGx1 stops the rising clock edge at
+# its GCLK in OpenSTA, so with the shift SDC's case on scan_en no register
+# behind a clock gate is timed, and most chains lose their scan arcs. The
+# shift model therefore takes the case on the chain flops' SE pins only, and
+# not on the spare flops, whose SE is tied low.
+if {$view_kind eq "liberty" && $mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set chain_flops {}
+  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+    if {![string match spare_* [get_full_name $flop]]} {
+      lappend chain_flops $flop
+    }
+  }
+  set scan_enables [get_pins -of_objects $chain_flops -filter "name == SE"]
+  set_case_analysis 1 $scan_enables
+  puts "views: shift case moved from scan_en to [llength $scan_enables] scan flop SE pins"
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
@@ -98,7 +116,8 @@ proc notch_corner {} {
 # Views
 # ----------------------------------------------------------------------------
 if {$view_kind eq "liberty"} {
-  write_timing_model -library_name psprx_$corner -cell_name psprx $views_dir/psprx_$corner.lib
+  set model psprx_${mode}_$corner
+  write_timing_model -library_name $model -cell_name psprx $views_dir/$model.lib
 
   # write_timing_model gives the sum of the cells' areas, and the supplies as
   # signal inputs. The model takes the area of the L (the notch belongs to
@@ -106,11 +125,11 @@ if {$view_kind eq "liberty"} {
   # corner's voltage.
   lassign [notch_corner] notch_x notch_y width height
   set area [format %.3f [expr {$width * $notch_y + $notch_x * ($height - $notch_y)}]]
-  set channel [open $views_dir/psprx_$corner.lib]
+  set channel [open $views_dir/$model.lib]
   set text [read $channel]
   close $channel
   if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
-    error "views: no nom_voltage in psprx_$corner.lib"
+    error "views: no nom_voltage in $model.lib"
   }
   set edits 0
   incr edits [regsub {(\n\s*nom_voltage\s*:\s*[0-9.]+;)} $text \
@@ -121,23 +140,23 @@ if {$view_kind eq "liberty"} {
       "\n    pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }" text]
   }
   if {$edits != 4} {
-    error "views: $edits of 4 edits made to psprx_$corner.lib"
+    error "views: $edits of 4 edits made to $model.lib"
   }
-  set channel [open $views_dir/psprx_$corner.lib w]
+  set channel [open $views_dir/$model.lib w]
   puts -nonewline $channel $text
   close $channel
-  puts "views: psprx_$corner.lib area $area um2 (the L), VDD and VSS as supply pins at $voltage V"
+  puts "views: $model.lib area $area um2 (the L), VDD and VSS as supply pins at $voltage V"
 
   # Register clock arrival as the port budgets count it, midway between
   # early and late, SRAMs and clock gates left out
   lassign [::clock_arrival::measure clk] name registers means
   set arrivals [lmap {pin corners} $registers {expr {[lindex $corners 1] * 1e12}}]
   set mean [expr {[lindex $means 1] * 1e12}]
-  set channel [open $views_dir/psprx_${corner}_clock.txt w]
-  puts $channel [format "%s  clk register arrival: mean %.1f ps, min %.1f ps, max %.1f ps over %d registers (%s)" \
-    $corner $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals] $source_dir]
+  set channel [open $views_dir/${model}_clock.txt w]
+  puts $channel [format "%s %s  clk register arrival: mean %.1f ps, min %.1f ps, max %.1f ps over %d registers (%s)" \
+    $mode $corner $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals] $source_dir]
   close $channel
-  puts [format "views: %s clock arrival mean %.1f ps" $corner $mean]
+  puts [format "views: %s %s clock arrival mean %.1f ps" $mode $corner $mean]
 } else {
   write_sdc -no_timestamp $views_dir/psprx_$mode.sdc
   if {$mode eq "func"} {

@@ -84,12 +84,14 @@ vt-mix-test:
 # ----------------------------------------------------------------------------
 # GDS, netlist and SPEF are the ECO's own. The kit has one set of
 # extraction rules, so the SPEF of every corner is the same extraction.
+VIEW_MODES   := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_INPUTS  := flow/views.tcl constraints/psprx_func.sdc constraints/psprx_shift.sdc \
                 $(VT_BUILD)/6_final.odb $(VT_BUILD)/6_final.spef
 
 views: $(VIEWS)/psprx.gds $(VIEWS)/psprx.v $(VIEWS)/psprx.lef \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/psprx_$(corner).lib $(VIEWS)/psprx_$(corner).spef) \
+       $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/psprx_$(mode)_$(corner).lib)) \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/psprx_$(corner).spef) \
        $(VIEWS)/psprx_func.sdc $(VIEWS)/psprx_shift.sdc
 
 $(VIEWS)/psprx.gds: $(VT_BUILD)/6_final.gds
@@ -107,8 +109,12 @@ $(VIEWS)/psprx_%.spef: $(VT_BUILD)/6_final.spef
 view_session = env VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_KIND=$(3) VIEW_SOURCE=$(VT_BUILD) VIEWS=$(VIEWS) \
                openroad -exit -no_init flow/views.tcl
 
-$(VIEWS)/psprx_%.lib: $(VIEW_INPUTS)
-	$(call run_logged,$(VIEWS),liberty_$*,$(call view_session,$*,func,liberty))
+# One timing model a mode and corner
+$(VIEWS)/psprx_func_%.lib: $(VIEW_INPUTS)
+	$(call run_logged,$(VIEWS),liberty_func_$*,$(call view_session,$*,func,liberty))
+
+$(VIEWS)/psprx_shift_%.lib: $(VIEW_INPUTS)
+	$(call run_logged,$(VIEWS),liberty_shift_$*,$(call view_session,$*,shift,liberty))
 
 $(VIEWS)/psprx_func.sdc $(VIEWS)/psprx.lef &: $(VIEW_INPUTS)
 	$(call run_logged,$(VIEWS),sdc_func,$(call view_session,SS,func,sdc))
@@ -123,7 +129,11 @@ views-check: views
 # The check must fail, with exit status 1, on each fault of
 # tests/cases/views/bad laid over the good set, with the finding named.
 VIEWS_BAD := ff_slow_delays:does.not.fall.from.SS.to.FF pin_missing:is.None.in.the.model \
-             supply_as_input:VDD.is.no.pg_pin area_of_box:area.100.000 vdd_signal:VDD.has.use.SIGNAL
+             supply_as_input:VDD.is.no.pg_pin area_of_box:area.100.000 vdd_signal:VDD.has.use.SIGNAL \
+             shift_scan_out_arc:scan_out.1..has.no.clock-to-output.arc \
+             shift_gates_stopped:scan_in.0..has.no.setup_rising.arc \
+             shift_slow_delays:shift.clk.max_clock_tree_path:.cell_rise.SS \
+             shift_named_func:library.name.is.psprx_func_SS
 
 views-check-test:
 	@status=0; \

@@ -3,19 +3,20 @@
 # ============================================================================
 # python3 tests/views_check.py build/views
 #
-# Reads psprx.v, psprx.lef and psprx_SS.lib, psprx_TT.lib, psprx_FF.lib from
-# the folder and checks that
+# Reads psprx.v, psprx.lef and the timing models psprx_MODE_CORNER.lib of
+# the func and shift modes at SS, TT and FF from the folder and checks that
 #   - the netlist, the abstract and each timing model have the same signal
 #     ports, bit by bit, with the same directions;
 #   - the abstract has VDD as power and VSS as ground, and each model has
 #     them as power and ground pins at its corner's voltage;
-#   - each model is of its corner (voltage and temperature of the kit's SS,
-#     TT and FF libraries) and its area is the area of the L that the
-#     abstract's obstructions outline;
-#   - each output has a clock-to-output arc from clk, each stream input a
-#     setup and a hold arc to clk, and clk its clock tree arcs;
-#   - clock-to-output and clock tree delays fall from SS to TT to FF, which a
-#     model written with several corners loaded does not show.
+#   - each model is of its mode and corner (library name, voltage and
+#     temperature of the kit's SS, TT and FF libraries) and its area is the
+#     area of the L that the abstract's obstructions outline;
+#   - each output has a clock-to-output arc from clk and clk its clock tree
+#     arcs; in func each stream input has a setup and a hold arc to clk, in
+#     shift each scan_in bit and scan_en have them;
+#   - clock-to-output and clock tree delays of each mode fall from SS to TT
+#     to FF, which a model written with several corners loaded does not show.
 # Prints one line a finding and exits with status 1 on any, 0 otherwise.
 
 import pathlib
@@ -23,9 +24,15 @@ import re
 import sys
 
 CORNERS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
+MODES = ("func", "shift")
 CELL = "psprx"
 CLOCK = "clk"
 SUPPLIES = {"VDD": ("POWER", "primary_power"), "VSS": ("GROUND", "primary_ground")}
+
+# Inputs that must carry setup and hold arcs to clk, by mode. In shift,
+# scan_en is timed to the clock gates' SE pins, which must be open before the
+# first shift edge.
+CHECKED_INPUTS = {"func": r"(s_axis_t|m_axis_tready)", "shift": r"scan_(in\[|en$)"}
 
 findings = []
 
@@ -152,28 +159,30 @@ def first_value(body, table):
     return float(match.group(1)) if match else None
 
 
-def model(text, corner):
-    """Pins with direction and arcs, supplies and area of one corner's model."""
+def model(text, mode, corner):
+    """Pins with direction and arcs, supplies and area of one model."""
     voltage, temperature = CORNERS[corner]
+    label = f"{mode} {corner}"
+    library_name = f"{CELL}_{mode}_{corner}"
     library = re.search(r"\blibrary\s*\(\s*\"?([^\")]+)\"?\s*\)", text)
-    if library is None or library.group(1) != f"{CELL}_{corner}":
-        find(f"{corner}: library name is {library.group(1) if library else 'missing'}, not {CELL}_{corner}")
+    if library is None or library.group(1) != library_name:
+        find(f"{label}: library name is {library.group(1) if library else 'missing'}, not {library_name}")
     for name, expected in (("nom_voltage", voltage), ("nom_temperature", temperature)):
         value = attribute(text, name)
         if value is None or abs(float(value) - expected) > 1e-6:
-            find(f"{corner}: {name} is {value}, the corner's is {expected}")
+            find(f"{label}: {name} is {value}, the corner's is {expected}")
     maps = dict((n, float(v)) for n, v in re.findall(r"voltage_map\s*\(\s*(\w+)\s*,\s*([-0-9.]+)\s*\)", text))
     if maps.get("VDD") is None or abs(maps["VDD"] - voltage) > 1e-6 or maps.get("VSS") != 0.0:
-        find(f"{corner}: voltage_map gives {maps or 'nothing'}, not VDD {voltage} and VSS 0")
+        find(f"{label}: voltage_map gives {maps or 'nothing'}, not VDD {voltage} and VSS 0")
     cells = groups(text, "cell")
     if len(cells) != 1 or cells[0][0] != CELL:
-        find(f"{corner}: cells {[c[0] for c in cells]}, not one {CELL}")
+        find(f"{label}: cells {[c[0] for c in cells]}, not one {CELL}")
         return {}, {}, None
     body = cells[0][1]
     area = attribute(body, "area")
     area = float(area) if area is not None else None
     if area is None:
-        find(f"{corner}: cell {CELL} has no area")
+        find(f"{label}: cell {CELL} has no area")
     supplies = {name: (attribute(pg, "pg_type"), attribute(pg, "voltage_name"))
                 for name, pg in groups(body, "pg_pin")}
     pins = {}
@@ -209,62 +218,69 @@ def main():
             if ports.get(name) != lef_signals.get(name):
                 find(f"abstract: {name} is {lef_signals.get(name)} in the abstract, {ports.get(name)} in the netlist")
 
-    delays = {}
-    for corner in CORNERS:
-        text = read(folder / f"{CELL}_{corner}.lib")
-        if text is None:
-            continue
-        pins, supplies, area = model(text, corner)
-        for supply, (_, pg_type) in SUPPLIES.items():
-            if supplies.get(supply) != (pg_type, supply):
-                find(f"{corner}: {supply} is {supplies.get(supply) or 'no pg_pin'}, not a {pg_type} pin")
-            if supply in pins:
-                find(f"{corner}: {supply} is also a signal pin")
-        if area is not None and l_area is not None and abs(area - l_area) > 0.01:
-            find(f"{corner}: area {area:.3f} um2, the abstract's L is {l_area:.3f} um2")
-        signals = {name: direction for name, (direction, _) in pins.items() if name not in SUPPLIES}
-        for name in sorted(set(ports) | set(signals)):
-            if ports.get(name) != signals.get(name):
-                find(f"{corner}: {name} is {signals.get(name)} in the model, {ports.get(name)} in the netlist")
-
-        corner_delays = {}
-        for name, (direction, arcs) in pins.items():
-            if name in SUPPLIES:
+    for mode in MODES:
+        delays = {}
+        for corner in CORNERS:
+            label = f"{mode} {corner}"
+            text = read(folder / f"{CELL}_{mode}_{corner}.lib")
+            if text is None:
                 continue
-            if name == CLOCK:
-                for kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                    if kind not in arcs:
-                        find(f"{corner}: {CLOCK} has no {kind} arc")
-                for _, arc in arcs.get("max_clock_tree_path", []):
-                    corner_delays[(name, "max_clock_tree_path")] = first_value(arc, "cell_rise")
-            elif direction == "output":
-                launch = [arc for related, arc in arcs.get("rising_edge", []) if related == CLOCK]
-                if not launch:
-                    find(f"{corner}: output {name} has no clock-to-output arc from {CLOCK}")
-                for arc in launch:
-                    corner_delays[(name, "rising_edge")] = first_value(arc, "cell_rise")
-            elif direction == "input" and re.match(r"(s_axis_t|m_axis_tready)", name):
-                for kind in ("setup_rising", "hold_rising"):
-                    if not any(related == CLOCK for related, _ in arcs.get(kind, [])):
-                        find(f"{corner}: input {name} has no {kind} arc to {CLOCK}")
-        delays[corner] = corner_delays
+            pins, supplies, area = model(text, mode, corner)
+            for supply, (_, pg_type) in SUPPLIES.items():
+                if supplies.get(supply) != (pg_type, supply):
+                    find(f"{label}: {supply} is {supplies.get(supply) or 'no pg_pin'}, not a {pg_type} pin")
+                if supply in pins:
+                    find(f"{label}: {supply} is also a signal pin")
+            if area is not None and l_area is not None and abs(area - l_area) > 0.01:
+                find(f"{label}: area {area:.3f} um2, the abstract's L is {l_area:.3f} um2")
+            signals = {name: direction for name, (direction, _) in pins.items() if name not in SUPPLIES}
+            for name in sorted(set(ports) | set(signals)):
+                if ports.get(name) != signals.get(name):
+                    find(f"{label}: {name} is {signals.get(name)} in the model, {ports.get(name)} in the netlist")
 
-    # Delays fall from the slow corner to the fast one.
-    if len(delays) == len(CORNERS):
-        order = list(CORNERS)
-        for key in sorted(set().union(*(d.keys() for d in delays.values()))):
-            values = [delays[c].get(key) for c in order]
-            if None in values:
-                find(f"{key[0]} {key[1]}: cell_rise missing at {[c for c, v in zip(order, values) if v is None]}")
-            elif not values[0] > values[1] > values[2]:
-                find(f"{key[0]} {key[1]}: cell_rise SS {values[0]}, TT {values[1]}, FF {values[2]} "
-                     "does not fall from SS to FF")
+            corner_delays = {}
+            checked = 0
+            for name, (direction, arcs) in pins.items():
+                if name in SUPPLIES:
+                    continue
+                if name == CLOCK:
+                    for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                        if kind not in arcs:
+                            find(f"{label}: {CLOCK} has no {kind} arc")
+                    for _, arc in arcs.get("max_clock_tree_path", []):
+                        corner_delays[(name, "max_clock_tree_path")] = first_value(arc, "cell_rise")
+                elif direction == "output":
+                    launch = [arc for related, arc in arcs.get("rising_edge", []) if related == CLOCK]
+                    if not launch:
+                        find(f"{label}: output {name} has no clock-to-output arc from {CLOCK}")
+                    for arc in launch:
+                        corner_delays[(name, "rising_edge")] = first_value(arc, "cell_rise")
+                elif direction == "input" and re.match(CHECKED_INPUTS[mode], name):
+                    checked += 1
+                    for kind in ("setup_rising", "hold_rising"):
+                        if not any(related == CLOCK for related, _ in arcs.get(kind, [])):
+                            find(f"{label}: input {name} has no {kind} arc to {CLOCK}")
+            if pins and not checked:
+                find(f"{label}: no input matches {CHECKED_INPUTS[mode]}, so no setup or hold arc was checked")
+            delays[corner] = corner_delays
+
+        # Delays fall from the slow corner to the fast one.
+        if len(delays) == len(CORNERS):
+            order = list(CORNERS)
+            for key in sorted(set().union(*(d.keys() for d in delays.values()))):
+                values = [delays[c].get(key) for c in order]
+                if None in values:
+                    find(f"{mode} {key[0]} {key[1]}: cell_rise missing at "
+                         f"{[c for c, v in zip(order, values) if v is None]}")
+                elif not values[0] > values[1] > values[2]:
+                    find(f"{mode} {key[0]} {key[1]}: cell_rise SS {values[0]}, TT {values[1]}, FF {values[2]} "
+                         "does not fall from SS to FF")
 
     if findings:
         print(f"views_check: FAIL, {len(findings)} findings in {folder}")
         return 1
-    print(f"views_check: PASS, {len(ports)} signal bits agree in netlist, abstract and the SS, TT and FF models; "
-          f"area {l_area:.3f} um2; delays fall from SS to FF ({folder})")
+    print(f"views_check: PASS, {len(ports)} signal bits agree in netlist, abstract and the func and shift models "
+          f"at SS, TT and FF; area {l_area:.3f} um2; delays fall from SS to FF ({folder})")
     return 0
 
 

@@ -4,11 +4,17 @@ module psprx (clk,
     s_axis_tdata,
     s_axis_tready,
     m_axis_tdata,
-    m_axis_tready);
+    m_axis_tready,
+    scan_en,
+    scan_in,
+    scan_out);
  input clk;
  input rst_n;
  input [1:0] s_axis_tdata;
  output s_axis_tready;
  output [1:0] m_axis_tdata;
  input m_axis_tready;
+ input scan_en;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
 endmodule
