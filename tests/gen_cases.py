@@ -67,6 +67,7 @@ class Case:
         self.egress = []
         self.cut_pending = False
         self.iv = seed << 32
+        self.preload = None
 
     # Ingress traffic
     def send_beats(self, beats, gap=0, beat_gaps=0):
@@ -110,6 +111,11 @@ class Case:
     def stall(self, packets, cycles, refused, most=0):
         """Stop the egress while the ingress fills the engine."""
         self.ingress.append(ingress_line(ITEM_STALL, tdata=(most << 64) | (refused << 40) | (cycles << 16) | packets))
+
+    def preload_counters(self, counters):
+        """Drop counters that the config monitor deposits after the first reset."""
+        self.preload = list(counters)
+        self.engine.counters = list(counters)
 
     def mark(self, figure, stop):
         self.egress.append(egress_line(EXPECT_MARK, tdata=figure | (int(stop) << 8)))
@@ -156,6 +162,9 @@ class Case:
             handle.write(HEADER)
             for value in (len(self.ingress), len(self.egress), self.stall_permille, self.seed):
                 handle.write(f"{value & 0xFFFFFFFF:08x}\n")
+        if self.preload is not None:
+            with open(os.path.join(folder, "preload.hex"), "w") as handle:
+                handle.write(HEADER + "".join(f"{value:08x}\n" for value in self.preload))
         beats = sum(1 for line in self.egress if line[0] == "0")
         print(f"{self.name:14s} {len(self.ingress):6d} ingress items {beats:6d} egress beats"
               f" counters {self.engine.counters}")
@@ -891,6 +900,55 @@ def make_shared():
 
 
 # ============================================================================
+# drop_carry: counters carried across bit 28 and into saturation
+# ============================================================================
+# Run only with the config monitor bound in, which deposits the preload.
+# Every counter sets bit 28 of its sum at least once: the malformed one
+# carries into it, the key one saturates, the tag one carries into and then
+# past it, and the cookie one carries into it under set high bits.
+def make_drop_carry():
+    case = Case("drop_carry", 23)
+    case.preload_counters([0x0FFFFFFF, 0xFFFFFFFE, 0x1FFFFFFE, 0xEFFFFFFF])
+    mk = case.random_bytes(32)
+    cookie = case.random_bytes(8)
+    vf = 9
+    case.master_key(0, mk)
+    case.cookie(vf, cookie)
+    case.counter_read(vf)
+
+    def malformed():
+        case.send(case.data_packet(mk, 0, 100, 2, cookie, flags=0x01), vf)
+
+    def key_missing():
+        case.send(case.data_packet(mk, 1, 100, 2, cookie), vf)
+
+    def tag_wrong():
+        packet = bytearray(case.data_packet(mk, 0, 120, 3, cookie))
+        packet[-1] ^= 0x01
+        case.send(bytes(packet), vf)
+
+    def cookie_wrong():
+        case.send(case.data_packet(mk, 0, 80, 2, case.random_bytes(8)), vf)
+
+    # One or two drops of each reason
+    malformed()
+    key_missing()
+    key_missing()
+    tag_wrong()
+    cookie_wrong()
+    cookie_wrong()
+    case.counter_read(vf)
+
+    # A good packet, then one more step
+    case.send(case.data_packet(mk, 0, 90, 2, cookie), vf)
+    malformed()
+    key_missing()
+    tag_wrong()
+    case.counter_read(vf)
+    case.write()
+
+
+# ============================================================================
 # All runs
 # ============================================================================
 def main():
@@ -906,6 +964,7 @@ def main():
     make_reset_config()
     make_short_rate()
     make_shared()
+    make_drop_carry()
 
 
 if __name__ == "__main__":
