@@ -7,7 +7,7 @@ BUILD   ?= build/psprx
 THREADS ?= 4
 export THREADS
 
-.PHONY: all test model-test bench key-bound four-state port-probe scan-flush cases ci ci-flow early check-floorplan signoff clean
+.PHONY: all test model-test bench key-bound four-state port-probe config-probe scan-flush cases ci ci-flow early check-floorplan check-floorplan-test signoff clean
 
 all: place
 
@@ -32,10 +32,15 @@ four-state:
 port-probe:
 	$(PYTHON) tb/port_probe.py
 
+config-probe:
+	$(PYTHON) tb/config_probe.py
+
+include formal/formal.mk
+
 scan-flush: $(BUILD)/4_place.odb
 	$(PYTHON) tests/scan_flush.py $(BUILD)/4_place.odb
 
-test: model-test bench key-bound four-state port-probe vt-mix-test views-check-test
+test: model-test bench key-bound four-state port-probe config-probe vt-mix-test views-check-test
 
 # ----------------------------------------------------------------------------
 # Implementation stages
@@ -53,7 +58,25 @@ early: $(BUILD)/4_place.odb
 check-floorplan: $(BUILD)/4_place.odb
 	openroad -python -exit flow/check_floorplan.py $(BUILD)/4_place.odb
 
-ci-flow: place early check-floorplan scan-flush
+# The floorplan check must fail on a placed database with one fault for each
+# rule (tests/cases/bad_floorplan), with each fault named.
+FLOORPLAN_FAULTS := "is in R90" "ingress pin scan_in\[0\]" "instances in the notch" \
+                    "no obstruction covers the notch on M5" "scan flops on no chain" \
+                    "which no spare tie cell drives" "lies in a keep-out"
+
+check-floorplan-test: $(BUILD)/4_place.odb
+	@openroad -exit -no_init tests/cases/bad_floorplan/break_floorplan.tcl > $(BUILD)/bad_floorplan.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/bad_floorplan.log; echo "check-floorplan-test: FAIL, the bad database was not written"; exit 1; }
+	@openroad -python -exit flow/check_floorplan.py $(BUILD)/bad_floorplan/4_place.odb > $(BUILD)/bad_floorplan.txt 2>&1; \
+	result=$$?; status=0; \
+	if [ $$result -ne 1 ]; then echo "check-floorplan-test: FAIL, exit status $$result on the bad database"; status=1; fi; \
+	for finding in $(FLOORPLAN_FAULTS); do \
+	  if grep -q "^FAIL .*$$finding" $(BUILD)/bad_floorplan.txt; then echo "check-floorplan-test: PASS, found '$$finding'"; \
+	  else echo "check-floorplan-test: FAIL, '$$finding' not found"; status=1; fi; \
+	done; \
+	[ $$status -eq 0 ] || cat $(BUILD)/bad_floorplan.txt; exit $$status
+
+ci-flow: place early check-floorplan check-floorplan-test scan-flush
 
 ci: test ci-flow
 
@@ -75,6 +98,8 @@ signoff: finish
 	@$(PYTHON) tests/four_state.py || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) tests/key_bound.py || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) tb/port_probe.py || touch $(SIGNOFF_FAILED)
+	@$(PYTHON) tb/config_probe.py || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory formal formal-bad || touch $(SIGNOFF_FAILED)
 	@openroad -python -exit flow/check_floorplan.py $(BUILD)/6_final.odb || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) tests/scan_flush.py $(BUILD)/6_final.odb || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory eco-vt || touch $(SIGNOFF_FAILED)

@@ -503,32 +503,102 @@ between, so that M3 to M7 carry signals. The straps are listed in the following 
      - ties the M9 straps together
    * - M9
      - 0.48 µm
-     - 10.8 µm (VDD and VSS alternate every 5.4 µm)
+     - 10.8 µm at most, placed from the floorplan
      - block supply pins; via stacks to the M2 rails (two cuts a level) and to the macros' M4
        stripes
 
 The M9 straps carry the current. They are kept under 0.5 µm wide so that minimum spacing holds
 at the notch edge and every row along the notch is fed along its length.
 
-Each M9 strap drops a via stack onto every M2 rail of its net, so the strap pitch is also the
-pitch at which a rail is fed. The stacks' pads on M3 to M8 take tracks next to the row edges.
-The block's own static drop, from the feed points below to the cells, is budgeted at 2% of the
-supply on each rail, which leaves 1% of the 3% limit to the parent's straps and bumps. At a
-pitch of 5.4 µm a net, run f02 dropped 0.83% at worst (VSS, 0.58% on VDD), well inside that
+Each M9 strap drops a via stack onto every M2 rail of its net that lies wholly under it, so the
+strap positions set where a rail is fed. The stacks' pads on M3 to M8 take tracks next to the
+row edges. The block's own static drop, from the feed points below to the cells, is budgeted at
+2% of the supply on each rail, which leaves 1% of the 3% limit to the parent's straps and bumps.
+At a pitch of 5.4 µm a net, run f02 dropped 0.83% at worst (VSS, 0.58% on VDD), well inside that
 budget. The drop along a rail between two stacks grows with the square of the pitch and the
 current of a stack with the pitch. A vectorless comparison of the two pitches on the same
 netlist and placement (run g01) gave 2.0 times the worst drop and 2.5 times the average drop at
 10.8 µm, about 1.7% expected at sign-off, so the pitch is 10.8 µm a net, with half the stacks.
-Run f03 measured 2.40% at worst, which meets the 3% limit but not the block's budget. The spot
-is one clock buffer in the channel between banks B2 and B3, while 99.9% of the cells see less
-than 0.96%, so the M9 straps over the bank channels must be closer than the 10.8 µm pitch.
+
+Run f03 placed the straps at a fixed offset and measured 2.40% at worst, over the block's
+budget, while 99.9% of its cells saw less than 0.96%. The spot was one clock buffer at the west
+end of the rows in the channel between banks B2 and B3. The VDD strap there straddled the rows'
+ends, so only 7 of 37 rails under it got a stack, and the others hung 10.7 µm from the next one.
+A rail fed from both ends at pitch P under a uniform load drops i·r·P²/8 at its middle, and a
+rail end that hangs a length L past its last stack drops i·r·L²/2, or I·r·L for a single cell of
+current I at its end, against I·r·P/4 for the same cell in the middle of a span. A rail end is
+therefore no worse than the middle of a span when L is at most P/4, 2.7 µm at the 10.8 µm pitch,
+and the 10.7 µm of f03 gave four times the drop of a span.
+
+The straps are therefore placed from the floorplan read back from the database by the following
+rules.
+
+* Each end of a row, at a macro's halo, a channel edge, the notch or the core edge, gets a VDD
+  strap 0.2 µm inside it and a VSS strap 0.36 µm beyond that, so that every rail end lies within
+  1.3 µm of a stack of its net.
+* Between these, the straps of each net are spread evenly, at 10.8 µm apart or less.
+* No strap lies within 0.5 µm of a row end or a macro edge. A strap that would is moved in
+  0.04 µm steps to the nearest clear place, and a gap that the moves leave wider than 10.8 µm
+  gets one strap more.
+
+This gives 22 VDD and 23 VSS straps in place of 17 and 18.
 
 The parent's grid crosses the block east-west above M9 with straps that alternate between VDD and
 VSS every 10 µm, so that each net has a strap every 20 µm, at y = 10 + 20n µm for VDD and
 y = 20 + 20n µm for VSS from the die's lower edge. The block is fed only where such a strap
-crosses an M9 strap of its own net, which gives 135 feed points on VDD and 134 on VSS. The M9
+crosses an M9 strap of its own net, which gives 185 feed points on VDD and 179 on VSS. The M9
 straps above the notch stop at its lower edge, and VSS has one parent strap fewer across the
 die's height. The static drop limit is 3% of the supply on each rail, judged from
 these feed points at the power of the workload run, with 5 mW for each bank and 2 mW for the
 cookie table. The feed points in the sign-off configuration are generated from the power grid
 database by ``flow/power_sources.py``.
+
+9 Spare cells
+=============
+
+Spare cells allow a functional fix of control logic after tape-out in metal only. They are
+placed in groups after global placement and scan stitching, so that no spare flop joins a
+chain, and the detailed placer legalizes them with the logic. Each group holds the cells in the
+following table, all RVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - INVx2
+     - 2
+     - inversion, and with AOI22 a 2-to-1 multiplexer, which the kit lacks as one cell
+   * - BUFx2
+     - 1
+     - buffering a rerouted net
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - gating and decoding terms
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - and-or terms and the multiplexer
+   * - SDFHx1
+     - 1
+     - a state bit, on the clock
+   * - TIELOx1
+     - 1
+     - ties every spare input of the group low
+
+The groups lie on a 26 µm grid over the core. A grid point that falls on a macro or its 2 µm
+halo, a channel mouth or outside the rows moves to the nearest free point within half a pitch,
+so that the bank channels get groups too, and is left out where there is none. Every point of
+the rows then lies within one diagonal of the grid (36.8 µm) of a group, and 43 groups give
+516 spare cells, about 1% of the logic cells (0.8% to 1.2% allowed). Every input of a spare is
+tied low through its group's tie cell, except the flop's clock, which is on ``clk`` so that the
+tree builder gives it a leaf. Outputs are left open. Every spare but the flop is ``dont_touch``,
+so that no repair step resizes or removes it, and the flop is left free, since a ``dont_touch``
+flop stops the tree builder.
+
+Spare cells are counted apart from the logic in every cell figure. The Vt mix leaves them out,
+since they carry no logic until a fix uses them and all are RVT. The floorplan check
+(``flow/check_floorplan.py``) holds the placed design to these rules: complete groups, the
+share of the logic cells, tied inputs, open outputs, ``dont_touch``, no spare in a keep-out, and
+the spread.

@@ -19,6 +19,7 @@ LABELS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 # Physical-only and constant cells carry no logic and are not counted
 LEFT_OUT = re.compile(r"^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)")
 CELL = re.compile(r"^(\S+)_ASAP7_75t_(SL|L|R)$")
+SPARE = re.compile(r"^spare_\d+_")
 
 UNITS = [
     (re.compile(r"^header\."), "header"),
@@ -202,6 +203,11 @@ def vt_mix(path, outputs):
         match = CELL.match(master)
         if not match or LEFT_OUT.match(master):
             left_out["macros" if not match else "taps, fill, decap and tie cells"] += 1
+            continue
+        # Spares carry no logic until a metal fix uses them, and all are RVT,
+        # so counting them would raise the RVT share by their number.
+        if SPARE.match(name):
+            left_out["spare cells"] += 1
             continue
         by_unit[label][match.group(2)] += 1
         by_unit["all counted cells"][match.group(2)] += 1

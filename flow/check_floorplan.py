@@ -22,6 +22,14 @@ EGRESS_LAYER = "M5"
 TOP_SIGNAL_LAYER = "M7"
 MACRO_ORIENTS = ("R0", "MY")
 CHAINS = 8
+SPARE_GROUP = {
+    "INVx2": 2, "BUFx2": 1, "NAND2x1": 2, "NOR2x1": 2, "AOI21x1": 1,
+    "OAI21x1": 1, "AOI22x1": 1, "OAI22x1": 1, "SDFHx1": 1, "TIELOx1": 1,
+}
+SPARE_SHARE = (0.8, 1.2)
+SPARE_PITCH = 26.0
+SPARE_REACH = SPARE_PITCH * 2 ** 0.5
+MACRO_HALO = 2.0
 
 INGRESS = re.compile(r"^(s_axis_\w+|clk|rst_n|scan_en|scan_in)(\[\d+\])?$")
 EGRESS = re.compile(r"^(m_axis_\w+|scan_out)(\[\d+\])?$")
@@ -277,6 +285,7 @@ scan_flops = {
     inst.getName()
     for inst in block.getInsts()
     if inst.findITerm("SI") is not None and inst.findITerm("SE") is not None
+    and not inst.getName().startswith("spare_")
 }
 if not cells_placed:
     note("cells not placed, scan chains not checked")
@@ -324,6 +333,109 @@ else:
         fail(f"{len(missing)} scan flops on no chain, first {sorted(missing)[0]}")
     if lengths and max(lengths) - min(lengths) > 1:
         fail(f"scan chains unbalanced, {min(lengths)} to {max(lengths)} flops")
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Spares come in groups named spare_N_*, one tie-low cell each, which ties
+# every input but a flop's clock. Spares and logic are counted apart.
+def spare_kind(inst):
+    return re.sub(r"_ASAP7_75t_\w+$", "", inst.getMaster().getName())
+
+
+spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+logic = [
+    inst for inst in block.getInsts()
+    if not inst.getName().startswith("spare_")
+    and not inst.getMaster().isBlock()
+    and not is_physical(inst.getMaster())
+    and not re.match(r"(TAPCELL|FILLER|DECAP)", inst.getMaster().getName())
+]
+if not cells_placed:
+    note("cells not placed, spare cells not checked")
+elif not spares:
+    fail("no spare cells")
+else:
+    groups = {}
+    for inst in spares:
+        match = re.match(r"spare_(\d+)_", inst.getName())
+        if match is None:
+            fail(f"spare {inst.getName()} belongs to no group")
+            continue
+        groups.setdefault(match[1], []).append(inst)
+    for name, members in sorted(groups.items()):
+        kinds = {}
+        for inst in members:
+            kinds[spare_kind(inst)] = kinds.get(spare_kind(inst), 0) + 1
+        if kinds != SPARE_GROUP:
+            fail(f"spare group {name} holds {kinds}, not {SPARE_GROUP}")
+    gates = [inst for inst in spares if spare_kind(inst) != "TIELOx1"]
+    share = 100.0 * len(gates) / len(logic)
+    note(f"{len(gates)} spare cells and {len(spares) - len(gates)} tie cells in {len(groups)} groups, "
+         f"{share:.2f}% of {len(logic)} logic cells")
+    if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+        fail(f"spare cells are {share:.2f}% of the logic cells, outside {SPARE_SHARE[0]}..{SPARE_SHARE[1]}%")
+
+    # Inputs tied, outputs free, dont_touch on all but the flops
+    clock_net = block.findBTerm("clk").getNet()
+    for inst in spares:
+        kind = spare_kind(inst)
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            pin = iterm.getMTerm().getName()
+            if iterm.isOutputSignal():
+                tie = kind == "TIELOx1"
+                if tie and (net is None or net.getName() != inst.getName()):
+                    fail(f"tie cell {inst.getName()} drives {net.getName() if net else 'nothing'}")
+                if not tie and net is not None:
+                    fail(f"spare {inst.getName()} drives net {net.getName()}")
+                continue
+            if net is None:
+                fail(f"spare {inst.getName()} has {pin} unconnected")
+            elif pin == "CLK":
+                driver = driver_of(net)
+                if net.getSigType() != "CLOCK" and net != clock_net and (driver is None or spare_kind(driver.getInst()) == "TIELOx1"):
+                    fail(f"spare flop {inst.getName()} has its clock on {net.getName()}, not on the clock")
+            else:
+                driver = driver_of(net)
+                if driver is None or not driver.getInst().getName().startswith("spare_") or spare_kind(driver.getInst()) != "TIELOx1":
+                    fail(f"spare {inst.getName()} has {pin} on {net.getName()}, which no spare tie cell drives")
+        if kind != "SDFHx1" and not inst.isDoNotTouch():
+            fail(f"spare {inst.getName()} is not dont_touch")
+
+    # Keep-outs
+    keep_outs = [(m.getBBox(), MACRO_HALO * dbu) for m in macros]
+    keep_outs += [(b.getBBox(), 0) for b in block.getBlockages()]
+    for inst in spares:
+        box = inst.getBBox()
+        for keep_out, halo in keep_outs:
+            if overlaps(box, keep_out.xMin() - halo, keep_out.yMin() - halo, keep_out.xMax() + halo, keep_out.yMax() + halo):
+                fail(f"spare {inst.getName()} lies in a keep-out at ({box.xMin() / dbu:.2f}, {box.yMin() / dbu:.2f})")
+                break
+
+    # Spread: every point of the rows within one grid diagonal of a group
+    centres = []
+    for members in groups.values():
+        xs = [(m.getBBox().xMin() + m.getBBox().xMax()) / 2 for m in members]
+        ys = [(m.getBBox().yMin() + m.getBBox().yMax()) / 2 for m in members]
+        centres.append((sum(xs) / len(xs), sum(ys) / len(ys)))
+    step = round(2.0 * dbu)
+    farthest = (0.0, 0, 0)
+    for row in block.getRows():
+        box = row.getBBox()
+        y = (box.yMin() + box.yMax()) // 2
+        if (y - block.getCoreArea().yMin()) % (10 * box.dy()) >= box.dy():
+            continue
+        for x in range(box.xMin(), box.xMax() + 1, step):
+            nearest = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres) / dbu
+            if nearest > farthest[0]:
+                farthest = (nearest, x, y)
+    note(f"farthest point of the rows from a spare group {farthest[0]:.1f} um, at ({farthest[1] / dbu:.1f}, {farthest[2] / dbu:.1f})")
+    if farthest[0] > SPARE_REACH:
+        fail(f"a point of the rows at ({farthest[1] / dbu:.1f}, {farthest[2] / dbu:.1f}) lies {farthest[0]:.1f} um "
+             f"from the nearest spare group, over {SPARE_REACH:.1f} um")
 
 # ----------------------------------------------------------------------------
 # Verdict

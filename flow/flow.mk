@@ -53,7 +53,7 @@ $(STAMPS)/pdn: FORCE
 	$(call stamp,flow/pdn.tcl $(COMMON))
 
 $(STAMPS)/place: FORCE
-	$(call stamp,flow/place.tcl flow/scan_stitch.tcl $(COMMON))
+	$(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(COMMON))
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -24,13 +24,135 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# M9 straps under 0.5 um keep the minimum spacing, so they run to within
-# 0.04 um of the notch and feed the rows along its south edge. Each strap
-# drops a via stack onto every rail of its net, so the strap pitch sets the
-# stack pitch along a rail. At 5.4 um a net (run f02) the stacks blocked
-# tracks near every row edge while the drop was 0.83%, far inside the
-# budget derived in the specification, so the pitch is 10.8 um a net.
-add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 4.92 -pitch 10.8 -offset 2.0
+# ----------------------------------------------------------------------------
+# M9 strap positions
+# ----------------------------------------------------------------------------
+# The straps are placed from the floorplan in the database. A strap that
+# straddles the end of a row drops no via stack onto most of its rails
+# (run f03 fed only 7 of 37 rails at the west edge of the B2-B3 channel), so
+# each row end gets a VDD and a VSS strap just inside it, and the rest are
+# spread evenly between them at 10.8 um a net or less, clear of every row
+# end and macro edge.
+set dbu        [[ord::get_db_block] getDbUnitsPerMicron]
+set strap_w    0.48
+set max_pitch  10.8
+set edge_inset 0.20
+set edge_gap   0.36
+set keep_clear 0.50
+
+set core      [[ord::get_db_block] getCoreArea]
+set core_x0   [expr {double([$core xMin]) / $dbu}]
+set core_x1   [expr {double([$core xMax]) / $dbu}]
+
+set row_starts {}
+set row_ends   {}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  lappend row_starts [expr {double([$box xMin]) / $dbu}]
+  lappend row_ends   [expr {double([$box xMax]) / $dbu}]
+}
+set row_starts [lsort -real -unique $row_starts]
+set row_ends   [lsort -real -unique $row_ends]
+
+set edges [concat $row_starts $row_ends]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend edges [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
+  }
+}
+set edges [lsort -real -unique $edges]
+
+# Straps just inside each row end, VDD outermost
+set fixed {VDD {} VSS {}}
+foreach x $row_starts {
+  dict lappend fixed VDD [expr {$x + $edge_inset + $strap_w / 2}]
+  dict lappend fixed VSS [expr {$x + $edge_inset + 1.5 * $strap_w + $edge_gap}]
+}
+foreach x $row_ends {
+  dict lappend fixed VDD [expr {$x - $edge_inset - $strap_w / 2}]
+  dict lappend fixed VSS [expr {$x - $edge_inset - 1.5 * $strap_w - $edge_gap}]
+}
+
+# A strap is clear when it keeps off every edge and every other strap.
+proc strap_clear {x taken} {
+  global edges strap_w keep_clear edge_gap
+  foreach edge $edges {
+    if {abs($x - $edge) < $strap_w / 2 + $keep_clear} {
+      return 0
+    }
+  }
+  foreach other $taken {
+    if {abs($x - $other) < $strap_w + $edge_gap} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Even fill between the fixed straps of each net, each moved in 0.04 um
+# steps to the nearest clear position. A gap that the moves leave wider than
+# the pitch gets one strap more.
+proc fill_gap {left right count taken} {
+  set filled {}
+  for {set index 1} {$index < $count} {incr index} {
+    set ideal [expr {$left + ($right - $left) * $index / $count}]
+    set placed 0
+    for {set step 0} {$step <= 50 && !$placed} {incr step} {
+      foreach x [list [expr {$ideal + 0.04 * $step}] [expr {$ideal - 0.04 * $step}]] {
+        if {[strap_clear $x [concat $taken $filled]]} {
+          lappend filled $x
+          set placed 1
+          break
+        }
+      }
+    }
+    if {!$placed} {
+      error "pdn: no clear position for a strap near x = $ideal um"
+    }
+  }
+  return $filled
+}
+
+set straps {}
+foreach net {VDD VSS} {
+  dict set straps $net [lsort -real -unique [dict get $fixed $net]]
+}
+foreach net {VDD VSS} {
+  set positions [dict get $straps $net]
+  foreach left [lrange $positions 0 end-1] right [lrange $positions 1 end] {
+    set count [expr {int(ceil(($right - $left) / $max_pitch - 1e-6))}]
+    while 1 {
+      set filled [fill_gap $left $right $count [concat {*}[dict values $straps]]]
+      set spread [lsort -real [concat $left $filled $right]]
+      set widest 0.0
+      foreach a [lrange $spread 0 end-1] b [lrange $spread 1 end] {
+        set widest [expr {max($widest, $b - $a)}]
+      }
+      if {$widest <= $max_pitch} {
+        break
+      }
+      incr count
+    }
+    dict set straps $net [lsort -real [concat [dict get $straps $net] $filled]]
+  }
+}
+
+foreach net {VDD VSS} {
+  set positions [dict get $straps $net]
+  set widest 0.0
+  foreach left [lrange $positions 0 end-1] right [lrange $positions 1 end] {
+    set widest [expr {max($widest, $right - $left)}]
+  }
+  puts [format "pdn: %s has %d M9 straps, at most %.2f um apart" $net [llength $positions] $widest]
+  # pdngen takes the offset to a strap's centre, but wants offset plus width
+  # inside the core, which the straps at its east edge are not.
+  foreach x $positions {
+    set outside [expr {$x - $core_x0 + $strap_w > $core_x1 - $core_x0 ? "-allow_out_of_core" : ""}]
+    add_pdn_stripe -grid core -layer M9 -width $strap_w -nets $net -number_of_straps 1 {*}$outside \
+      -pitch [expr {$core_x1 - $core_x0}] -offset [format %.3f [expr {$x - $core_x0}]]
+  }
+}
 
 # M8 runs parallel to the rails, and a rail under an M8 strap can no longer
 # be reached from M9. The straps are therefore 0.144 um wide and centred

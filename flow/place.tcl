@@ -83,6 +83,12 @@ source flow/scan_stitch.tcl
 report_runtime "scan stitching"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+source flow/spares.tcl
+report_runtime "spare cells"
+
+# ----------------------------------------------------------------------------
 # Port buffers and electrical repair
 # ----------------------------------------------------------------------------
 # buffer_ports and repair_design leave a net under case analysis alone, so

@@ -68,10 +68,6 @@ global_route -start_incremental
 # edge: run f02 met hold at FF by 0.1 ps after a repair to 5 ps.
 repair_design
 repair_timing -setup -setup_margin 10
-# As in the tree stage, scan_en is freed for hold repair only.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 # The incremental reroute of the repaired nets cannot rip up the others, and
@@ -85,8 +81,24 @@ global_route \
   -congestion_report_file $report_dir/congestion_repair.rpt \
   -verbose
 estimate_parasitics -global_routing
-report_runtime "repair"
-report_slacks "repair"
+report_runtime "setup repair"
+report_slacks "setup repair"
+
+# Hold is repaired on the final global routes. The full route above also
+# moves the clock trunks: in run rel1 it made one gated branch 11 ps later
+# and took the hold margin of a repair made before it. The hold buffers
+# change few nets, so their incremental reroute must end without overflow.
+global_route -start_incremental
+# As in the tree stage, scan_en is freed for hold repair only.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_runtime "hold repair"
+report_slacks "hold repair"
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -97,7 +97,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set groups [dict create]
 set flop_count 0
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
@@ -229,13 +229,14 @@ puts [format "scan_restitch: %d flops in %d leaf groups, %d chains, %.1f um betw
 # Buffers left without loads
 # ----------------------------------------------------------------------------
 # Placement repair buffered some QN nets, and a buffer that fed only an old
-# SI pin now drives nothing.
+# SI pin now drives nothing. Spare buffers drive nothing by design and are
+# dont_touch.
 set removed 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set out [output_of $inst]

@@ -38,7 +38,7 @@ differ by 0.1 µW; the cause has not been traced. The three surviving mutants
 2 Run rel1: release 1.0 from a clean checkout
 =============================================
 
-A fresh clone of commit ``611562a`` (release 1.0, tag ``v1.0``), with an empty build folder,
+A fresh clone of commit ``611562a`` (release 1.0), with an empty build folder,
 ran ``make signoff`` with the pinned ``THREADS`` = 4 and ``ROUTE_THREADS`` = 12, beside other runs
 on the machine. make exited 0 after 17,671 s (4 h 55 min), at most 26.6 GB (detailed routing).
 

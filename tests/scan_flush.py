@@ -179,7 +179,10 @@ for name, (cell, pins) in instances.items():
             loads.setdefault(net, []).append((name, pin))
 
 kinds = {cell: transfer(cell) for cell in used}
-scan_flops = {name for name, (cell, pins) in instances.items() if "SI" in pins and "SE" in pins}
+# Spare flops (flow/spares.tcl) have every input tied and join no chain.
+scan_flops = {name for name, (cell, pins) in instances.items()
+              if "SI" in pins and "SE" in pins and not name.startswith("spare_")}
+spare_flops = [name for name, (cell, pins) in instances.items() if "SI" in pins and name.startswith("spare_")]
 port_nets = {f"scan_out[{index}]": index for index in range(CHAINS)}
 
 
@@ -293,7 +296,8 @@ for index, (length, inverted, problem) in enumerate(chains):
 
 lengths = [length for length, _, problem in chains if not problem]
 record(len(on_chain) == len(scan_flops),
-       f"{len(on_chain)} of {len(scan_flops)} scan flops lie on a chain")
+       f"{len(on_chain)} of {len(scan_flops)} scan flops lie on a chain, {len(spare_flops)} spare flops apart")
+record(not on_chain & set(spare_flops), "no spare flop lies on a chain")
 if lengths:
     print(f"chain lengths {min(lengths)} to {max(lengths)}, {cycles} shift cycles")
 print(f"build {compile_seconds:.0f} s, simulation {simulate_seconds:.1f} s, total {time.time() - started:.0f} s")

@@ -46,8 +46,28 @@ foreach obstruction [$block getObstructions] {
 # One scan flop cut out of its chain
 foreach inst [$block getInsts] {
   set shift_in [$inst findITerm SI]
-  if {$shift_in ne "NULL" && [$shift_in getNet] ne "NULL"} {
+  if {$shift_in ne "NULL" && [$shift_in getNet] ne "NULL" && ![string match spare_* [$inst getName]]} {
     $shift_in disconnect
+    break
+  }
+}
+
+# A spare NAND2 input moved off its tie cell onto an undriven net, and a
+# spare inverter moved into a bank's halo
+set spare_nand [$block findInst spare_0_NAND2x1_0]
+set spare_inv  [$block findInst spare_1_INVx2_0]
+if {$spare_nand eq "NULL" || $spare_inv eq "NULL"} {
+  error "break_floorplan: the placed database has no spare cells"
+}
+set loose [odb::dbNet_create $block spare_loose]
+[[$spare_nand findITerm A] getNet] setDoNotTouch 0
+$spare_nand setDoNotTouch 0
+[$spare_nand findITerm A] disconnect
+[$spare_nand findITerm A] connect $loose
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set bank [$inst getBBox]
+    $spare_inv setLocation [expr {[$bank xMax] + 500}] [expr {[$bank yMin] + 10000}]
     break
   }
 }

@@ -12,7 +12,7 @@ threshold-voltage recovery ECO on its frozen database, from which the hand-off v
 
 ## Release 1.0
 
-Release 1.0 is commit `611562a` (tag `v1.0`). A clean checkout of it ran `make signoff` from an empty build
+Release 1.0 is commit `611562a` on main. A clean checkout of it ran `make signoff` from an empty build
 (run rel1, `THREADS` = 4, `ROUTE_THREADS` = 12). It built the block from RTL to GDS and signed it
 off (SIGNOFF PASS `psprx`, 29 checks passed, record 24 of 24); every own check passed (four-state
 21 of 21, key bound 4 of 4, port probe 12 of 12, floorplan rules, scan flush 9 of 9); it ran the
@@ -123,14 +123,15 @@ lock,design,bench,mutants,coverage`, the key bound script (`tests/key_bound.py`)
 four-state reset simulation (`tests/four_state.py`), the bank port probe (`tb/port_probe.py`,
 which binds a port monitor to the RTL bench and checks the grant order and one grant a bank a
 cycle in every run), the Vt-mix check against its two bad netlists (`make vt-mix-test`) and the
-views check against its good set and five bad ones (`make views-check-test`). CI (`.ci/run`)
+views check against its good set and nine bad ones (`make views-check-test`). CI (`.ci/run`)
 adds `make ci-flow`: placement, the early sign-off, the floorplan check and the scan flush.
 
 `make place` runs synthesis, floorplan, power grid and placement into `build/psprx/`, and
 `make cts`, `make route`, `make eco` and `make finish` continue to the GDS. `make eco-vt` runs
 the Vt recovery ECO on the frozen database (`FROZEN`, by default `build/psprx/6_final.odb`) into
 `build/psprx_vt/`, and `make views` builds the hand-off views from it into `build/views/`: GDS,
-LEF abstract, Liberty for SS, TT and FF (one corner a session, from an SDC without
+LEF abstract, Liberty of the `func` and `shift` modes for SS, TT and FF (`psprx_func_SS.lib`,
+`psprx_shift_SS.lib` and so on, one mode and corner a session, from an SDC without
 `set_driving_cell`, with the area of the L and the supplies as power and ground pins), the
 netlist, SPEF for each corner and the SDC of each mode. `make views-check` runs
 `tests/views_check.py` on them.
