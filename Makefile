@@ -62,7 +62,7 @@ check-floorplan: $(BUILD)/4_place.odb
 # rule (tests/cases/bad_floorplan), with each fault named.
 FLOORPLAN_FAULTS := "is in R90" "ingress pin scan_in\[0\]" "instances in the notch" \
                     "no obstruction covers the notch on M5" "scan flops on no chain" \
-                    "which no spare tie cell drives" "lies in a keep-out"
+                    "which no spare tie cell drives" "lies in a keep-out" "from its nearest stack"
 
 check-floorplan-test: $(BUILD)/4_place.odb
 	@openroad -exit -no_init tests/cases/bad_floorplan/break_floorplan.tcl > $(BUILD)/bad_floorplan.log 2>&1 \

@@ -22,6 +22,8 @@ EGRESS_LAYER = "M5"
 TOP_SIGNAL_LAYER = "M7"
 MACRO_ORIENTS = ("R0", "MY")
 CHAINS = 8
+RAIL_END_REACH = 2.7
+RAIL_GAP = 10.8
 SPARE_GROUP = {
     "INVx2": 2, "BUFx2": 1, "NAND2x1": 2, "NOR2x1": 2, "AOI21x1": 1,
     "OAI21x1": 1, "AOI22x1": 1, "OAI22x1": 1, "SDFHx1": 1, "TIELOx1": 1,
@@ -333,6 +335,46 @@ else:
         fail(f"{len(missing)} scan flops on no chain, first {sorted(missing)[0]}")
     if lengths and max(lengths) - min(lengths) > 1:
         fail(f"scan chains unbalanced, {min(lengths)} to {max(lengths)} flops")
+
+# ----------------------------------------------------------------------------
+# Supply rails
+# ----------------------------------------------------------------------------
+# Each M2 rail is fed by the M2 to M3 cuts of the via stacks under the M9
+# straps. Every rail end lies within a quarter of the strap pitch of a stack
+# and stacks lie at most one pitch apart (specification, section 8).
+for name in ("VDD", "VSS"):
+    net = block.findNet(name)
+    rails = {}
+    cuts = {}
+    for swire in net.getSWires() if net else []:
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                if (via.getBottomLayer().getName(), via.getTopLayer().getName()) == ("M2", "M3"):
+                    cuts.setdefault((box.yMin() + box.yMax()) // 2, []).append((box.xMin() + box.xMax()) / 2)
+            elif box.getTechLayer().getName() == "M2" and box.getDX() > box.getDY():
+                rails.setdefault((box.yMin() + box.yMax()) // 2, []).append((box.xMin(), box.xMax()))
+    if not rails:
+        fail(f"{name} has no M2 rails")
+        continue
+    worst_end = (0.0, 0, 0)
+    worst_gap = (0.0, 0, 0)
+    for y, spans in rails.items():
+        xs = sorted(cuts.get(y, []))
+        for x0, x1 in spans:
+            inside = [x for x in xs if x0 <= x <= x1]
+            if not inside:
+                worst_end = max(worst_end, ((x1 - x0) / dbu, x0, y))
+                continue
+            worst_end = max(worst_end, ((inside[0] - x0) / dbu, x0, y), ((x1 - inside[-1]) / dbu, x1, y))
+            for a, b in zip(inside, inside[1:]):
+                worst_gap = max(worst_gap, ((b - a) / dbu, a, y))
+    note(f"{name} rails: {len(rails)}, farthest rail end {worst_end[0]:.2f} um from a stack, widest gap {worst_gap[0]:.2f} um")
+    if worst_end[0] > RAIL_END_REACH:
+        fail(f"{name} rail at y {worst_end[2] / dbu:.3f} um ends {worst_end[0]:.2f} um from its nearest stack, "
+             f"over {RAIL_END_REACH} um")
+    if worst_gap[0] > RAIL_GAP + 0.01:
+        fail(f"{name} rail at y {worst_gap[2] / dbu:.3f} um has stacks {worst_gap[0]:.2f} um apart, over {RAIL_GAP} um")
 
 # ----------------------------------------------------------------------------
 # Spare cells

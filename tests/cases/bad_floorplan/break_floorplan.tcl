@@ -72,4 +72,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The VDD rails' stacks under the westmost strap removed
+set cuts {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia]} {
+      continue
+    }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    if {[[$via getBottomLayer] getName] eq "M2"} {
+      lappend cuts [list [$box xMin] $box]
+    }
+  }
+}
+set west [lindex [lsort -integer -index 0 $cuts] 0 0]
+foreach cut $cuts {
+  if {[lindex $cut 0] == $west} {
+    odb::dbSBox_destroy [lindex $cut 1]
+  }
+}
+
 write_db $bad_dir/4_place.odb
