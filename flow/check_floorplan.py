@@ -429,8 +429,11 @@ else:
             pin = iterm.getMTerm().getName()
             if iterm.isOutputSignal():
                 tie = kind == "TIELOx1"
-                if tie and (net is None or net.getName() != inst.getName()):
-                    fail(f"tie cell {inst.getName()} drives {net.getName() if net else 'nothing'}")
+                group = inst.getName().rsplit("_", 1)[0]
+                loads = [i.getInst().getName() for i in net.getITerms() if i != iterm] if net else []
+                if tie and (not loads or any(not load.startswith(group + "_") for load in loads)):
+                    fail(f"tie cell {inst.getName()} drives {net.getName() if net else 'nothing'}, "
+                         f"not the inputs of its group alone")
                 if not tie and net is not None:
                     fail(f"spare {inst.getName()} drives net {net.getName()}")
                 continue
@@ -444,6 +447,8 @@ else:
                 driver = driver_of(net)
                 if driver is None or not driver.getInst().getName().startswith("spare_") or spare_kind(driver.getInst()) != "TIELOx1":
                     fail(f"spare {inst.getName()} has {pin} on {net.getName()}, which no spare tie cell drives")
+        if block.findNet(inst.getName()) is not None:
+            fail(f"spare {inst.getName()} shares its name with a net, which Verilog forbids")
         if kind != "SDFHx1" and not inst.isDoNotTouch():
             fail(f"spare {inst.getName()} is not dont_touch")
 

@@ -100,7 +100,7 @@ for {set y [expr {$y0 + $spare_pitch / 2}]} {$y < $y1} {set y [expr {$y + $spare
     }
     lassign $found x_group y_group
     set prefix "spare_$groups"
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
     [$tie findITerm L] connect $tie_net
     $tie setLocation [expr {round($x_group * $dbu)}] [expr {round($y_group * $dbu)}]
