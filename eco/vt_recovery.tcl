@@ -27,9 +27,10 @@ proc report_runtime {step} {
 # ----------------------------------------------------------------------------
 # A swap stands only if no endpoint ends below these margins (ps) or below
 # its slack in the frozen database, whichever is lower, in any mode and
-# corner. Setup at SS binds, hold at FF binds.
+# corner. Setup at SS binds, hold at FF binds. The hold margin is the
+# specification's 5 ps for flat timing in the parent.
 set setup_margin 10.0
-set hold_margin  3.0
+set hold_margin  5.0
 
 # Cells are tried in passes, from the most slack down. A pass takes every
 # cell whose worst slack over all scenes is at least its threshold (ps) and

@@ -11,7 +11,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
-load_design $build_dir/6_route.odb
+load_design $build_dir/6_hold.odb
 
 set block [ord::get_db_block]
 set stage_start [clock seconds]
@@ -43,9 +43,9 @@ proc footprint {master} {
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_route.spef
+write_spef $build_dir/6_eco.spef
 foreach scene {ss ff} {
-  read_spef -corner $scene $build_dir/6_route.spef
+  read_spef -corner $scene $build_dir/6_eco.spef
 }
 report_runtime "extraction"
 report_slacks "routed"

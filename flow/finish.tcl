@@ -8,7 +8,7 @@ set ::env(QT_QPA_PLATFORM) offscreen
 source flow/common.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
-load_design $build_dir/6_route.odb
+load_design $build_dir/6_hold.odb
 
 set block [ord::get_db_block]
 set stage_start [clock seconds]

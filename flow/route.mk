@@ -7,10 +7,11 @@
 ROUTE_THREADS ?= 12
 export ROUTE_THREADS
 
-.PHONY: cts route eco finish
+.PHONY: cts route hold eco finish
 
 cts:    $(BUILD)/5_cts.odb
 route:  $(BUILD)/6_route.odb
+hold:   $(BUILD)/6_hold.odb
 eco:    $(BUILD)/6_eco_swaps.txt
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
@@ -19,6 +20,9 @@ $(STAMPS)/cts: FORCE
 
 $(STAMPS)/route: FORCE
 	$(call stamp,flow/route.tcl flow/corners.tcl $(COMMON))
+
+$(STAMPS)/hold: FORCE
+	$(call stamp,flow/hold_repair.tcl flow/corners.tcl constraints/psprx_shift.sdc $(COMMON))
 
 $(STAMPS)/eco: FORCE
 	$(call stamp,flow/eco.tcl flow/corners.tcl $(COMMON))
@@ -39,13 +43,19 @@ $(BUILD)/6_route.odb: $(STAMPS)/route $(BUILD)/5_cts.odb
 	$(call run_stage,6_route,openroad -exit -no_init flow/route.tcl)
 
 # ----------------------------------------------------------------------------
+# Hold repair on extracted parasitics
+# ----------------------------------------------------------------------------
+$(BUILD)/6_hold.odb: $(STAMPS)/hold $(BUILD)/6_route.odb
+	$(call run_stage,6_hold,openroad -exit -no_init flow/hold_repair.tcl)
+
+# ----------------------------------------------------------------------------
 # Threshold-voltage swaps on the routed database
 # ----------------------------------------------------------------------------
-$(BUILD)/6_eco_swaps.txt: $(STAMPS)/eco $(BUILD)/6_route.odb
+$(BUILD)/6_eco_swaps.txt: $(STAMPS)/eco $(BUILD)/6_hold.odb
 	$(call run_stage,6_eco,openroad -exit -no_init flow/eco.tcl)
 
 # ----------------------------------------------------------------------------
 # Swaps, fill, final database, DEF, netlist and GDS
 # ----------------------------------------------------------------------------
-$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMPS)/finish $(BUILD)/6_route.odb $(BUILD)/6_eco_swaps.txt
+$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMPS)/finish $(BUILD)/6_hold.odb $(BUILD)/6_eco_swaps.txt
 	$(call run_stage,6_finish,openroad -exit -no_init flow/finish.tcl)
