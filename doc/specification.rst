@@ -399,6 +399,14 @@ so each is registered next to its pin. Egress outputs are due 455 ps before the 
 every egress output comes straight from a register near the south edge. Port budgets count from
 the mean clock arrival at the registers.
 
+Hold must be met at FF with at least 5 ps of slack on the block's extracted parasitics, in both
+modes and at both levels. Flat timing of a parent with a block's netlist and SPEF has read the
+block's own hold paths 4 to 6 ps worse than the block alone on other ASAP7 blocks of this size
+(the sign-off command's notes on closing, ASAP7 at 20,000 cells and more). The 5 ps covers the
+middle of that range, and the SDC's 8 ps of hold uncertainty covers the rest. The route stage repairs hold to 10 ps on the final
+global routes, and the hold stage after detailed routing repairs what extraction takes back,
+by Vt swaps to 8 ps and by delay buffers only where a path stays below 5 ps.
+
 7 Floorplan
 ===========
 

@@ -1,0 +1,124 @@
+.. ============================================================================
+.. h01_hold_margin.rst  Hold at FF on extracted parasitics
+.. ============================================================================
+
+Hold at FF: where the margin went, and the hold stage
+=====================================================
+
+1 Cause
+=======
+
+Release 1.0 met hold at FF by 0.4 ps in ``psprx`` and 3.8 ps in ``psprx_vt``, although the route
+stage repaired hold to 10 ps on global routes. A copy of ``flow/route.tcl`` with reports after
+each step, run on rel1's ``5_cts.odb`` with ``GLOBAL_ROUTE_ONLY`` (925 s, 2.3 GB), gave the
+following worst FF hold in ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Point in the route stage
+     - Worst FF hold (ps)
+     - ``icv_q[84]/D`` (ps)
+   * - Global route, before repair
+     - −0.3
+     - +11.4
+   * - After ``repair_timing -hold -hold_margin 10``
+     - +10.0
+     - +11.4
+   * - After the incremental reroute
+     - +4.4
+     - +10.2
+   * - After the full global route (rel1's line ``route: repair``)
+     - −1.0
+     - −1.0
+   * - Extracted after detailed routing (``eco.tcl``)
+     - −3.3
+     - −3.3
+
+The full global route, added after run g01 to clear the overflow that the incremental reroute
+left, routes every net again, the clock trunks too. It moved the trunk
+``clknet_0_buffer.g_pool[1].icv_clk``, so that one stage of the capture clock of the
+``buffer.g_pool[1].icv_q`` registers went from 28.5 to 39.5 ps, while their data path from
+``header.pkt_icv`` changed by −0.7 ps. Every one of the ten worst endpoints is in that gated
+branch. The repair itself worked at the right corner and in both modes (its first miss was the
+FF figure, and ``scan_en`` is free while it runs).
+
+Extraction took about 2 ps more. On the same cells, the ten worst endpoints lost 1.1 to 4.7 ps
+(mean 2.4 ps) from the global-route estimate to the extraction. Both clocks arrived about 23 ps
+earlier and cancelled, net delay changed by −0.1 ps on average, and the data cells were 2.0 ps
+faster because the extracted loads were 15% to 25% lower. A least-squares fit of the 57,965
+extracted signal nets against their routed lengths per layer put the estimate's capacitance 8%
+to 21% high on M2 to M6 and its M2 resistance 55% high, and the global routes 27% longer than
+the detailed ones. Both make data paths look slower, which flatters hold by about 2 ps and costs
+setup about as much, so the layer RC of ``flow/common.tcl`` was left as it is.
+
+2 Fixes
+=======
+
+The route stage now repairs hold after the full global route and routes the hold buffers
+incrementally, and that reroute must end without overflow. On rel1's tree database with
+``GLOBAL_ROUTE_ONLY`` (817 s), FF hold on the final global routes rose from −1.0 to +10.0 ps,
+with 109 hold buffers, and SS setup went from −7.6 to −6.5 ps. Trial exp1 (the new grid and
+spares) gave +10.0 ps and −3.4 ps.
+
+A hold stage (``flow/hold_repair.tcl``, ``make hold``) follows detailed routing. It extracts
+the routed database in a session of its own, since ``extract_parasitics`` drops the router's
+105,654 patches from the database in memory. It swaps cells toward a faster Vt to bring SS setup
+to 10 ps, swaps data-path cells of FF hold misses one flavour slower to an 8 ps margin (undoing
+any swap that takes setup under 10 ps), and adds delay buffers only where a path stays below the
+specification's 5 ps. With swaps only, the list is applied to the routed database in a fresh
+session and nothing is rerouted. With buffers, the changed nets are rerouted and a detailed
+route follows, with the DRT-1231 retry of the sign-off command's notes.
+
+On rel1's routed database the stage gave the following (its own lines, extracted).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Step
+     - func SS setup
+     - func FF hold
+     - shift SS hold
+     - shift FF hold
+   * - Routed, extracted
+     - −5.3
+     - −3.3
+     - 30.0
+     - 6.1
+   * - Setup swaps (1 cell)
+     - +10.1
+     - −3.3
+     - 30.0
+     - 6.1
+   * - Hold swaps, 8 ps margin (61 cells)
+     - +10.1
+     - +3.4
+     - 31.7
+     - 8.6
+   * - Hold buffers, 8 ps margin (16 buffers, 32 nets)
+     - +10.1
+     - +8.0
+     - 31.7
+     - 8.6
+
+The 16 paths that swaps could not reach are RVT all through (``pkt_icv`` to ``icv_q``). The
+detailed route of that buffer run was stopped after 1,736 s at 12.0 GB: the router re-routes
+the whole die for any ECO (pin access alone took 12 minutes), and rel1's full route peaked at
+26 GB. The buffer branch has therefore not been run to the end. A swap-only trial with a 3 ps
+margin took 567 s and 4.3 GB, made 27 swaps and wrote a database that extracted at +3.1 ps FF
+hold and +10.1 ps SS setup, with no router run.
+
+The Vt recovery ECO now keeps hold at 5 ps (it kept 3 ps), or the frozen slack where that is
+lower.
+
+Note that OpenSTA does not time registers behind a clock gate in ``shift`` when ``scan_en`` is
+held at 1 (the ICG's SE pin stops the clock), so the flow's own shift figures cover only the
+ungated registers. Sign-off times them all, and in rel1 gave shift FF the same +0.4 ps as
+``func``, on the same path.
+
+3 Result
+========
+
+The full run r11 is the first with both fixes (section on run r11 in ``runs/runs.rst``).

@@ -122,12 +122,19 @@ It runs the model's self-test, `signoff run signoff/psprx.toml --only
 lock,design,bench,mutants,coverage`, the key bound script (`tests/key_bound.py`), the
 four-state reset simulation (`tests/four_state.py`), the bank port probe (`tb/port_probe.py`,
 which binds a port monitor to the RTL bench and checks the grant order and one grant a bank a
-cycle in every run), the Vt-mix check against its two bad netlists (`make vt-mix-test`) and the
-views check against its good set and nine bad ones (`make views-check-test`). CI (`.ci/run`)
-adds `make ci-flow`: placement, the early sign-off, the floorplan check and the scan flush.
+cycle in every run), the configuration probe (`tb/config_probe.py`, which binds a monitor that
+asserts the subkey clock gates' enables and runs a drop counter over bit 28 from a preload),
+the Vt-mix check against its two bad netlists (`make vt-mix-test`) and the views check against
+its good set and nine bad ones (`make views-check-test`). CI (`.ci/run`) adds `make ci-flow`:
+placement, the early sign-off, the floorplan check (grid feed, spare cells, pins, macros, scan),
+the same check on a database with one fault for each rule (`make check-floorplan-test`) and the
+scan flush. `make formal formal-bad` runs the SBY proof that `egress.in_packet` never meets a
+response or the idle flag, and the same proof on a bad design, which must fail (about 5
+minutes, in `make signoff` but not in CI).
 
-`make place` runs synthesis, floorplan, power grid and placement into `build/psprx/`, and
-`make cts`, `make route`, `make eco` and `make finish` continue to the GDS. `make eco-vt` runs
+`make place` runs synthesis, floorplan, power grid, placement and the spare cells into
+`build/psprx/`, and `make cts`, `make route`, `make hold` (hold repair on the extracted routed
+database), `make eco` and `make finish` continue to the GDS. `make eco-vt` runs
 the Vt recovery ECO on the frozen database (`FROZEN`, by default `build/psprx/6_final.odb`) into
 `build/psprx_vt/`, and `make views` builds the hand-off views from it into `build/views/`: GDS,
 LEF abstract, Liberty of the `func` and `shift` modes for SS, TT and FF (`psprx_func_SS.lib`,
@@ -137,7 +144,8 @@ netlist, SPEF for each corner and the SDC of each mode. `make views-check` runs
 `tests/views_check.py` on them.
 
 `make signoff` runs the whole level, the sign-off command and the project's own checks
-(four-state simulation, key bound, port probe, floorplan rules, scan flush), then the ECO, its
+(four-state simulation, key bound, port probe, configuration probe, the proof and its bad case,
+floorplan rules, scan flush), then the ECO, its
 feed points, its sign-off (`signoff/psprx_vt.toml`), its Vt mix, and the views with their check;
 each fails when it cannot run, and make fails if any did. It takes about four hours from an
 empty build (`THREADS` = 4, `ROUTE_THREADS` = 12, both pinned since results depend on them). A
@@ -153,9 +161,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | top-level testbench, SRAM overwrite models, key latency and bank port monitors |
+| `tb/` | top-level testbench, SRAM overwrite models, key latency, bank port and configuration monitors |
 | `model/` | Python reference model and its self-test |
 | `tests/` | bench vector generator, vectors, project check scripts and their bad cases |
+| `formal/` | SBY proof of the egress `in_packet` invariant, its bad case and make rules |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, the views script and the make rules |
 | `eco/` | Vt recovery ECO, Vt-mix check and leakage script |
