@@ -203,3 +203,27 @@ report, a review or a failing test.
      - 8,973
      - 43.3%
      - ``rel1_release.rst``
+   * - exp1
+     - scripts of ``2adcd46`` (draft spares) on rel1's netlist and floorplan
+     - global route
+     - 54,916 synthesized, 396 spares
+     - −3.4 (global routes)
+     - −3.4
+     - +10.0 (FF, global routes)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - ``g03_grid_row_ends.rst``, ``h01_hold_margin.rst``
+   * - exp2
+     - ``c6ab71f`` with cell padding in placement, on r11's netlist and floorplan
+     - global route
+     - 54,914 synthesized, 516 spares
+     - −9.4 (global routes)
+     - −15.0
+     - +10.0 (FF, global routes)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - ``r03_routing_placement.rst``
