@@ -78,14 +78,16 @@ The findings, their severity and their disposition are listed in the following t
    * - R8
      - The round-unit region was 103% full, and the GHASH region overlapped others.
      - medium
-     - Regions redrawn under the notch, each below 60% density.
-     - placement report; ``flow/check_floorplan.tcl``
+     - The regions were dropped. The logic is placed by the timing-driven placer without fences
+       at a density target of 0.60 (specification, section 7), since the trial placement met
+       timing without them.
+     - placement report; ``flow/check_floorplan.py``
    * - R9
      - Straps on M5 and a vertical strap layer below M8 broke the rule of signal layers M1 to M7
        and power on M8 and M9.
      - medium
      - M1 and M2 followpin rails, M8 and M9 straps, via stacks only in between.
-     - ``flow/check_floorplan.tcl``; sign-off ``grid`` and ``ir``
+     - ``flow/check_floorplan.py``; sign-off ``grid`` and ``ir``
    * - R10
      - Every SRAM input needs about 25 ps more hold at FF than a register's clock-to-Q gives.
      - medium

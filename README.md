@@ -24,6 +24,31 @@ that of run f03, DEF for DEF, and every figure equals those of f03 and v03. The 
 `runs/rel1_release.rst`. Later commits change only documents and records; the RTL, scripts and
 configurations are those of `611562a`.
 
+## Release 1.1, in work
+
+Release 1.1 keeps the RTL frozen at `a25131e` and changes no function. Landed on main since
+release 1.0, with the run that measured each:
+
+- Power grid: the M9 straps are placed from the floorplan, with a VDD and a VSS strap just
+  inside every row end and the rest at 10.8 µm or less, clear of row ends and macro edges
+  (specification, section 8). Every M2 rail end now lies within 1.3 µm of a stack of its net
+  (10.8 µm in release 1.0), which `flow/check_floorplan.py` checks; the router loses 0.4% to
+  0.9% of its M4 to M6 resources (trial exp1, `runs/g03_grid_row_ends.rst`).
+- Spare cells: 43 groups of 12 cells (516 spare cells, 0.94% of the logic cells, and 43 tie
+  cells) on a 26 µm grid, inputs tied, counted apart from the logic (specification, section 9;
+  run r11, `runs/s01_spare_cells.rst`).
+- Hold: the route stage repairs hold after its full global reroute, which had taken 11 ps back
+  in release 1.0, and a hold stage on the extracted routed database follows detailed routing
+  (`runs/h01_hold_margin.rst`). FF hold on r11's final global routes is +10.0 ps.
+- Timing views of the `shift` mode at SS, TT and FF beside the functional ones
+  (`runs/v05_shift_views.rst`).
+- Tests for the three surviving mutants: an assertion and a carry test in the configuration
+  probe, and a proof for mutant 9 (`runs/r02_mutants.rst`). Sign-off still counts 28 of 30 and
+  19 of 20, since its bench may not bind a monitor.
+
+The first full run of these changes, r11 (clean clone of `c6ab71f`, empty build), is routing;
+its sign-off figures are not in yet, and no release run has been made.
+
 ## Targets and results
 
 Run f03 built the layout of the RTL frozen at `a25131e` from a clean checkout of `1d272c8`, and
@@ -85,29 +110,20 @@ notes (`doc/integration.rst`). `make signoff` builds and judges both levels in o
 
 Open:
 
-- Hold at FF is met by 0.4 ps in the frozen block and 3.8 ps after the recovery. The route stage
-  repairs hold to 10 ps on global routes, but extraction after detailed routing takes that back.
-  A buffer repair stage on the routed database was written and tried on the f02 layout but has
-  not landed: its detailed route stopped with DRT-1231 on nets it had not touched, and each
-  restart ran over the whole die (about 22 GB). It is not in the flow.
-- The worst static drop, 2.40%, lies at one clock buffer in the channel between banks B2 and B3
-  and passes the 3% limit, but exceeds the 2% that the specification budgets for the block's own
-  drop (99.9% of the cells are within 0.96%). The cause, read from the f03 database and the drop
-  map of v04: the VDD strap on M9 at x = 74.12 to 74.60 µm straddles the channel's west edge,
-  where the rows begin at x = 74.41 µm, and the grid dropped a via stack there onto only 7 of the
-  37 rails between y = 10 and 30 µm. The other rails' west ends hang from the next stack at
-  x = 85.16 µm, 10.7 µm of M1 and M2 rail away; at that end the rows at y = 18.09 and 13.77 µm
-  read 16.8 and 5.9 mV, against 1 to 2 mV in most rows. The fix (straps that stay clear of
-  the bank edges, or a stack pair at each channel edge) changes the grid and needs a full run; it
-  has not been made.
-- Detailed routing takes about two hours on 12 threads; placement spread by regions was not
-  tried.
-- Three mutants survive in f03: 9 (`egress.in_packet` stuck at 0), 12 (bit 28 of a drop
-  counter's increment stuck at 0) and 92 (epoch 0's subkey clock gate enable inverted). The same
-  three changes were read against the RTL in `runs/r02_mutants.rst` (numbered 9, 13 and 90
-  there): two are not observable at the ports, and one needs 2^28 drops of one reason, which no
-  short test reaches.
-
+- Hold at FF is met by 0.4 ps in release 1.0's frozen block and 3.8 ps after the recovery,
+  against the specification's 5 ps. The fixes of release 1.1 are landed but not yet measured
+  after extraction in a full run; the hold stage's buffer branch, which reroutes the whole die,
+  has not been run to its end.
+- The worst static drop of release 1.0, 2.40%, exceeds the block's 2% share. The grid of
+  release 1.1 feeds every rail end within 1.3 µm, but its drop is not yet measured.
+- Detailed routing takes about two hours on 12 threads, and its first pass leaves 15,000 to
+  16,000 markers, most on M2. Their cells, pins and rows are not yet named. Cell padding in
+  placement spread the pins and held timing at global route but added 5% to 11% to the M2 to M4
+  demand, and its detailed route was not measured, so it is not in the flow
+  (`runs/r03_routing_placement.rst`). Regions were not tried. M6 and M7 stay nearly empty.
+- Mutants 9, 12 and 92 still survive the sign-off command's mutation check, whose bench cannot
+  bind a monitor. Each is now caught or proved outside it: 12 and 92 by the configuration probe,
+  9 by the proof (`runs/r02_mutants.rst`).
 The design is flat, so no flat timing across a hierarchy is needed. The SDC sets no slew limit on
 clock paths (`set_max_transition -clock_path`), so no project script reads clock-path slew;
 sign-off's own clock-pin check applies.
