@@ -19,9 +19,79 @@ following first pass (12 threads, beside trial exp2 and other runs, load average
    [INFO DRT-0199]   Number of violations = 16276.
    [INFO DRT-0267] cpu time = 07:17:42, elapsed time = 00:52:34, memory = 22500.09 (MB), peak = 24639.83 (MB)
 
-The first pass's markers could not be mapped to cells and rows in full this time: a pass-0 run
-on a copy of rel1's global routes stopped at 15.5 GB, the memory allowed beside r11, and only
-bands of the die were routed on their own (section 3).
+The whole-die first pass does not fit in 16 GB with this OpenROAD (it was stopped twice at 15.6
+and 16.2 GB beside r11), so it was reproduced on rel1's global routes (``route.guide`` equal to
+the release's, byte for byte) in three horizontal bands, each with the gcell grid cut to the
+band on the router's worker grid, pass 0 only, 6 threads (1,119 to 2,446 s, 7.6 to 11.6 GB).
+The bands lose 1,441 nets cut at their edges and gave 13,493 markers against the release's
+14,925; M2 and M3 agree within 5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 15 15 15
+
+   * - Layer
+     - Release
+     - Bands
+     - End-of-line keep-out
+     - Recheck
+     - Short
+   * - M2
+     - 8,559
+     - 8,154
+     - 3,456
+     - 3,249
+     - 809
+   * - M3
+     - 2,894
+     - 2,765
+     - 221
+     - 2,047
+     - 231
+
+The markers have two causes.
+
+- Half of them (6,681 of 13,493, against 10% for an even spread) lie within 0.2 µm of a
+  vertical edge of the router's pass-0 worker grid, 3.99 µm wide: conflicts between
+  neighbouring workers, mostly M2 recheck (60% near an edge), M2 shorts (71%) and M4 shorts
+  (91%). Pass 1 works on a shifted grid and cleared them in rel1 (14,925 to 1,539). No flow
+  setting moves them.
+- The rest are pin access inside single cells. Of the markers with two or more pins in reach,
+  3,767 involve one cell and 227 involve two. The complex gates AO221x1, OA33x2, AO222x2,
+  OA222x2, AO32x1, OA211x2 and OA22x2 carry 26 to 142 markers per 100 instances, AO21x1 and
+  OR3x1 14.5 and 11.4, against 0.3 to 2 for simple gates and buffers: their inner M1 pins stand
+  54 nm apart and cross only 3 or 4 of the 6 free M2 tracks. The scan flop SDFHx1, whose own M2
+  pins and obstructions cover 5 of the 6 free tracks, lies under 2,555 M2 markers, 588 of the
+  809 M2 shorts among them. The power grid's via stacks account for about 800 markers, almost
+  all of them on M6.
+
+Density is not the cause. The share of cells that carry a marker is 3.8%, 4.1%, 4.0% and
+4.0% in 10 µm bins from under 50% to over 70% utilization, and markers touch 639 of the 699
+rows. M6 and M7 are nearly empty because the global router puts each wire on the lowest layer
+with room (M5 is full in 0.1% of its gcells, M7 gets 0.44% of its tracks), and the router
+follows the guides within 5% a layer; an empty M7 adds no marker.
+
+Two trials on the densest band (pass 0 only) gave the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Band B, pass 0
+     - Flow
+     - M2 reserved at 0.80
+     - One-site padding on the 9 masters
+   * - All markers
+     - 5,831
+     - 5,536 (−5%)
+     - 6,142 (+5%)
+   * - M2 markers
+     - 3,517
+     - 2,491 (−29%)
+     - 3,372 (−4%)
+
+A heavier M2 reserve moved the markers to M4 to M6 (up 54% to 117%), and padding left the
+padded cells' own markers as they were (1,352 to 1,323).
 
 2 Placement density
 ===================
@@ -93,8 +163,12 @@ padding is therefore not in the flow.
 3 Open
 ======
 
-- The cause of the first pass's M2 markers is not yet named with their cells, pins and rows.
-- M6 and M7 stay nearly empty in both placements (M7 under 1% of its resources), with the
-  layer adjustments of 0.60 on M2 down to 0.15 on M5 to M7. The layer assignment was not
-  examined further and not changed.
-- The detailed-route time of exp2 and its first-pass markers were not measured.
+- The fix that the markers point to is a synthesis without the seven complex gates above
+  (``set_dont_use`` in synthesis and repair): 2,976 instances, 4.7% of the cells, under 1,725 of
+  the 8,154 M2 markers. It changes the netlist and needs a full run, with setup at SS at
+  +12.7 ps in release 1.0, and has not been tried.
+- Cell padding (exp2) is not in the flow: the band trial showed no gain in markers, and its
+  detailed route was not measured.
+- The detailed-route time before and after a fix on the same 12 threads, each with the machine's
+  load, was not measured; r11's first pass took 52 min 34 s on 12 threads at a load average of
+  19 to 20, and rel1's 32 min 37 s beside other runs.

@@ -117,10 +117,13 @@ Open:
 - The worst static drop of release 1.0, 2.40%, exceeds the block's 2% share. The grid of
   release 1.1 feeds every rail end within 1.3 µm, but its drop is not yet measured.
 - Detailed routing takes about two hours on 12 threads, and its first pass leaves 15,000 to
-  16,000 markers, most on M2. Their cells, pins and rows are not yet named. Cell padding in
-  placement spread the pins and held timing at global route but added 5% to 11% to the M2 to M4
-  demand, and its detailed route was not measured, so it is not in the flow
-  (`runs/r03_routing_placement.rst`). Regions were not tried. M6 and M7 stay nearly empty.
+  16,000 markers, most on M2. Half lie on the edges of the router's worker grid and are cleared
+  by its second pass; the rest are pin access inside the complex AND-OR gates (AO221x1, OA33x2,
+  AO222x2, OA222x2, AO32x1, OA211x2, OA22x2) and the scan flop, not density
+  (`runs/r03_routing_placement.rst`). Synthesis without those gates, the fix they point to,
+  needs a full run and has not been tried. Cell padding spread the pins and held timing at
+  global route but gave no fewer markers in a band trial, so it is not in the flow. M6 and M7
+  stay nearly empty because the global router never needs them.
 - Mutants 9, 12 and 92 still survive the sign-off command's mutation check, whose bench cannot
   bind a monitor. Each is now caught or proved outside it: 12 and 92 by the configuration probe,
   9 by the proof (`runs/r02_mutants.rst`).
