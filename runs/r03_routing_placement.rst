@@ -170,5 +170,40 @@ padding is therefore not in the flow.
 - Cell padding (exp2) is not in the flow: the band trial showed no gain in markers, and its
   detailed route was not measured.
 - The detailed-route time before and after a fix on the same 12 threads, each with the machine's
-  load, was not measured; r11's first pass took 52 min 34 s on 12 threads at a load average of
-  19 to 20, and rel1's 32 min 37 s beside other runs.
+  load, was not measured. r11's passes on 12 threads, at a load average of 17 to 20 in passes 0
+  and 1 and about 12 later, compare with rel1's beside other runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Pass
+     - rel1 markers
+     - rel1 time
+     - r11 markers
+     - r11 time
+   * - 0
+     - 14,925
+     - 32 min 37 s
+     - 16,276
+     - 52 min 34 s
+   * - 1
+     - 1,539
+     - 50 min 56 s
+     - 1,631
+     - 60 min 51 s
+   * - 2
+     - 738
+     - 24 min 24 s
+     - 1,035
+     - 30 min 28 s
+   * - 3
+     - 9
+     - 13 min 16 s
+     - 39
+     - 17 min 23 s
+   * - 4
+     - 0
+     - 42 s
+     - 29 at 80%
+     - over 27 min at 08:12

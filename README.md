@@ -46,8 +46,12 @@ release 1.0, with the run that measured each:
   probe, and a proof for mutant 9 (`runs/r02_mutants.rst`). Sign-off still counts 28 of 30 and
   19 of 20, since its bench may not bind a monitor.
 
-The first full run of these changes, r11 (clean clone of `c6ab71f`, empty build), is routing;
-its sign-off figures are not in yet, and no release run has been made.
+The first full run of these changes, r11 (clean clone of `c6ab71f`, empty build), placed the
+design with the new grid and spares (floorplan check PASS, every rail end within 1.28 µm of a
+stack) and reached +10.0 ps of FF hold and −10.2 ps of SS setup on its final global routes, with
+no overflow. Its detailed route ran for over 3 h 20 min beside other runs; its fifth pass was
+still working on 29 markers at 08:12 (`runs/runs.rst`, `runs/r03_routing_placement.rst`). No
+figure after extraction, no sign-off of release 1.1 and no release run exists yet.
 
 ## Targets and results
 
