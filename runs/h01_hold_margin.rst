@@ -118,7 +118,29 @@ held at 1 (the ICG's SE pin stops the clock), so the flow's own shift figures co
 ungated registers. Sign-off times them all, and in rel1 gave shift FF the same +0.4 ps as
 ``func``, on the same path.
 
-3 Result
-========
+3 Result in run r11
+===================
 
-The full run r11 is the first with both fixes (section on run r11 in ``runs/runs.rst``).
+Run r11 is the first with both fixes. Its route stage ended at +10.0 ps of FF hold on the final
+global routes, and its detailed route with no marker after seven passes (14,103 s). The hold
+stage then gave the following (its own lines, extracted).
+
+.. code-block:: text
+
+   hold: routed                 func_ss   setup    -6.2 ps (TNS    -59.3)  hold    -2.4 ps (TNS     -2.4)
+   hold: routed                 func_ff   setup   119.6 ps (TNS      0.0)  hold   -17.0 ps (TNS    -17.0)
+   hold: routed                 shift_ff  setup  9497.1 ps (TNS      0.0)  hold     5.4 ps (TNS      0.0)
+   hold: setup swaps            func_ss   setup     8.7 ps (TNS      0.0)  hold    -2.4 ps (TNS     -2.4)
+   hold: swap round 0, 33 cells swapped, 33 kept
+   hold: hold swaps             shift_ff  setup  9499.6 ps (TNS      0.0)  hold     8.1 ps (TNS      0.0)
+   hold: hold buffers           func_ss   setup     8.7 ps (TNS      0.0)  hold    21.2 ps (TNS      0.0)
+   hold: hold buffers           func_ff   setup   123.2 ps (TNS      0.0)  hold     8.1 ps (TNS      0.0)
+   hold: 3 cells new, moved or resized, 6 nets to route again
+
+After extraction one endpoint missed hold by 17.0 ps at FF and 2.4 ps at SS (TNS equal to the
+worst slack, so a single path), while every other FF hold path in ``shift`` kept 5.4 ps or more.
+The swaps could not reach that path, and three delay buffers brought the estimate to +8.1 ps in
+both modes with SS setup at +8.7 ps. The stage's detailed route of the six changed nets, over
+the whole die, was running when the session ended, so the extracted result of the stage, the
+finishing stage and the sign-off of r11 were not reached. The path of the −17.0 ps miss was not
+read.

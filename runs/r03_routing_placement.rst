@@ -202,8 +202,8 @@ padding is therefore not in the flow.
      - 13 min 16 s
      - 39
      - 17 min 23 s
-   * - 4
-     - 0
+   * - 4 to 6
+     - 0 after pass 4
      - 42 s
-     - 29 at 80%
-     - over 27 min at 08:12
+     - 18, 6 and 0
+     - about 1 h 50 min

@@ -229,13 +229,13 @@ report, a review or a failing test.
      - ``r03_routing_placement.rst``
    * - r11
      - ``c6ab71f``, clean clone, empty build
-     - detailed route (pass 4 of the router still running at 08:15, 29 markers)
+     - detailed route (0 markers after 7 passes), hold stage's ECO route running at the end
      - 54,914 synthesized, 516 spares and 43 tie cells
      - −10.2 (global routes)
      - −84.7
      - +10.0 (FF, global routes)
      - 0
-     - 16,276 after pass 0, 39 after pass 3
+     - 16,276 after pass 0, 0 after pass 6
      - not counted
      - not counted
      - ``r03_routing_placement.rst``
