@@ -122,7 +122,7 @@ ungated registers. Sign-off times them all, and in rel1 gave shift FF the same +
 ===================
 
 Run r11 is the first with both fixes. Its route stage ended at +10.0 ps of FF hold on the final
-global routes, and its detailed route with no marker after seven passes (14,103 s). The hold
+global routes, and its detailed route with no marker after eight passes (3 h 47 min 40 s). The hold
 stage then gave the following (its own lines, extracted).
 
 .. code-block:: text

@@ -202,8 +202,13 @@ padding is therefore not in the flow.
      - 13 min 16 s
      - 39
      - 17 min 23 s
-   * - 4 to 6
+   * - 4 to 7
      - 0 after pass 4
      - 42 s
-     - 18, 6 and 0
-     - about 1 h 50 min
+     - 18, 6, 6 and 0
+     - 66 min (42 min in pass 4)
+   * - All
+     - 0
+     - 2 h 1 min 59 s
+     - 0
+     - 3 h 47 min 40 s

@@ -229,13 +229,13 @@ report, a review or a failing test.
      - ``r03_routing_placement.rst``
    * - r11
      - ``c6ab71f``, clean clone, empty build
-     - detailed route (0 markers after 7 passes), hold stage's ECO route running at the end
+     - detailed route (0 markers after 8 passes), hold stage's ECO route running at the end
      - 54,914 synthesized, 516 spares and 43 tie cells
      - −10.2 (global routes)
      - −84.7
      - +10.0 (FF, global routes)
      - 0
-     - 16,276 after pass 0, 0 after pass 6
+     - 16,276 after pass 0, 0 after pass 7
      - not counted
      - not counted
      - ``r03_routing_placement.rst``

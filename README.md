@@ -49,7 +49,7 @@ release 1.0, with the run that measured each:
 The first full run of these changes, r11 (clean clone of `c6ab71f`, empty build), placed the
 design with the new grid and spares (floorplan check PASS, every rail end within 1.28 µm of a
 stack) and reached +10.0 ps of FF hold and −10.2 ps of SS setup on its final global routes, with
-no overflow. Its detailed route ended with no marker after seven passes and 3 h 55 min beside
+no overflow. Its detailed route ended with no marker after eight passes and 3 h 48 min beside
 other runs (`runs/r03_routing_placement.rst`). Extracted, one path missed hold at FF by 17.0 ps
 while the rest kept 5.4 ps or more; the hold stage added three delay buffers (estimate +8.1 ps
 in both modes, SS setup +8.7 ps after 33 swaps) and its ECO detailed route was still running at
