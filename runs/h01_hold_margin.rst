@@ -142,5 +142,13 @@ worst slack, so a single path), while every other FF hold path in ``shift`` kept
 The swaps could not reach that path, and three delay buffers brought the estimate to +8.1 ps in
 both modes with SS setup at +8.7 ps. The stage's detailed route of the six changed nets, over
 the whole die, was running when the session ended, so the extracted result of the stage, the
-finishing stage and the sign-off of r11 were not reached. The path of the −17.0 ps miss was not
-read.
+finishing stage and the sign-off of r11 were not reached.
+
+The −17.0 ps path, read afterwards from the routed database and the stage's extraction, runs
+from the port ``scan_in[1]`` through a hold buffer and the port buffer to the SI pin of
+``buffer.g_bank[0].bank.rdata[0]_reg``, the head of chain 1. Its capture clock arrives at
+211.8 ps, 51 ps after the 160.6 ps from which the port's input delay counts, so the port path
+needs more delay than the route stage gave it. The next FF hold path (register to register,
+``buffer.hash_pass.queue.entry[114]`` to ``ghash.operand_q[109]``) kept +3.7 ps before the
+stage's swaps, and the worst SS one −2.4 ps (``ghash.hash_key_q[86]`` to
+``buffer.g_pool[0].icv_q[30]``).
