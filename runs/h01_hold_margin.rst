@@ -150,5 +150,4 @@ from the port ``scan_in[1]`` through a hold buffer and the port buffer to the SI
 211.8 ps, 51 ps after the 160.6 ps from which the port's input delay counts, so the port path
 needs more delay than the route stage gave it. The next FF hold path (register to register,
 ``buffer.hash_pass.queue.entry[114]`` to ``ghash.operand_q[109]``) kept +3.7 ps before the
-stage's swaps, and the worst SS one −2.4 ps (``ghash.hash_key_q[86]`` to
-``buffer.g_pool[0].icv_q[30]``).
+stage's swaps, and the third +4.2 ps. The −2.4 ps miss at SS is the same ``scan_in[1]`` path.
