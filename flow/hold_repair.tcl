@@ -19,9 +19,12 @@ proc report_runtime {step} {
 # ----------------------------------------------------------------------------
 # Values in ps. Hold is repaired to 8 ps on the extraction of the routed
 # database, so that 5 ps remain at FF after the ECO route has changed the
-# nets of the new buffers.
+# nets of the new buffers. Setup is repaired to 12 ps, 2 ps over the 10 ps
+# that the release aims at, for the same reason; a hold swap must leave a
+# cell's setup slack at 10 ps or more.
 set hold_margin  8.0
 set hold_floor   5.0
+set setup_target 12.0
 set setup_margin 10.0
 
 # ----------------------------------------------------------------------------
@@ -124,13 +127,22 @@ foreach inst [$block getInsts] {
 # Setup swaps
 # ----------------------------------------------------------------------------
 # The global router watches every cell change and crashes on one unless it
-# runs in incremental mode. Setup is brought to its margin by swaps toward
-# faster cells only, which keep every footprint, so the routing stands.
+# runs in incremental mode. Setup is brought to its target by swaps toward
+# faster cells first, which keep every footprint, so the routing stands.
+# On r11 the swaps stopped at +8.7 ps with six endpoints short, whose cells
+# were already of the fastest flavour, so larger cells follow; a new
+# footprint is legalized and its nets are routed again below.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap \
+repair_timing -setup -setup_margin $setup_target -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 report_runtime "setup swaps"
 report_slacks "setup swaps"
+if {[sta::worst_slack_scene [sta::find_scene func_ss] max] * 1e12 < $setup_target} {
+  repair_timing -setup -setup_margin $setup_target -sequence vt_swap,sizeup \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+  report_runtime "setup sizing"
+  report_slacks "setup sizing"
+}
 
 # ----------------------------------------------------------------------------
 # Hold swaps
@@ -226,7 +238,7 @@ report_slacks "hold swaps"
 # incremental global route, which takes their detailed wires off (84 nets on
 # rel1), so it is left out when the swaps reach the floor.
 set short 0
-foreach scene {func_ff shift_ff} {
+foreach scene $scenes {
   if {[sta::worst_slack_scene [sta::find_scene $scene] min] * 1e12 < $hold_floor} {
     set short 1
   }
