@@ -7,7 +7,7 @@ BUILD   ?= build/psprx
 THREADS ?= 4
 export THREADS
 
-.PHONY: all test model-test bench key-bound four-state port-probe config-probe scan-flush cases ci ci-flow early check-floorplan check-floorplan-test signoff clean
+.PHONY: drop-maps all test model-test bench key-bound four-state port-probe config-probe scan-flush cases ci ci-flow early check-floorplan check-floorplan-test signoff clean
 
 all: place
 
@@ -109,6 +109,12 @@ signoff: finish
 	@$(PYTHON) eco/vt_mix.py $(VT_BUILD)/6_final.v --before $(FROZEN_V) || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory views-check || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: at least one check failed"; exit 1; fi
+
+# Drop maps of the last sign-off runs of both levels (build/signoff/NAME/ir),
+# written to doc/ beside the layout picture.
+drop-maps:
+	$(PYTHON) flow/drop_map.py build/signoff/psprx/ir doc/drop.png
+	$(PYTHON) flow/drop_map.py build/signoff/psprx_vt/ir doc/drop_vt.png
 
 clean:
 	rm -rf $(BUILD) $(VT_BUILD) $(VIEWS)
