@@ -160,13 +160,59 @@ more demand. Whether the lower pin density shortens the detailed route can only 
 routing it, which takes about an hour and 25 GB, and could not run beside r11 this time. The
 padding is therefore not in the flow.
 
-3 Open
+3 Synthesis without the seven complex gates (trial exp3)
+========================================================
+
+Trial exp3 is a clean clone of ``9d0c8ea`` with AO221x1, OA33x2, AO222x2, OA222x2, AO32x1,
+OA211x2 and OA22x2 added to the cells barred in synthesis (``abc -dont_use``) and in the
+resizer (``set_dont_use`` in ``flow/common.tcl``), run to the final global routes
+(``GLOBAL_ROUTE_ONLY=1 make route``, ``THREADS`` = 4, beside r11's hold stage). The barred
+gates were rebuilt from AO21, OA21, NOR2 and OR3 (OA21x2 2,953 to 3,642, OR3x1 up).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r11
+     - exp3
+   * - Synthesized cells
+     - 54,916 (2,986 of the seven gates)
+     - 56,027 (none)
+   * - Cell area after placement
+     - 14,908 µm², 42%
+     - 15,007 µm², 42%
+   * - SS setup on global routes, before repair
+     - −85.6 ps (TNS −5,253)
+     - −17.3 ps (TNS −307)
+   * - SS setup after the route stage's repair
+     - −10.2 ps (TNS −84.7)
+     - −14.4 ps (TNS −132.2)
+   * - FF hold after the route stage's repair
+     - +10.0 ps
+     - +10.0 ps
+   * - Overflow
+     - 0
+     - 0
+   * - Global-route demand, all layers
+     - 724,993 (20.20%)
+     - 733,919 (20.45%)
+   * - Global-route usage M2 / M3 / M4
+     - 42.1% / 38.5% / 29.1%
+     - 42.2% / 39.1% / 29.1%
+   * - Wire length of the global routes
+     - 519,910 µm
+     - 525,152 µm
+
+Without the seven gates the design has 2% more cells and 1% more global-route demand, and the
+route stage's repair ends 4.2 ps further from setup (TNS 56% larger). It does not hold timing,
+which the trial had to, so it is not in the flow.
+
+4 Open
 ======
 
-- The fix that the markers point to is a synthesis without the seven complex gates above
-  (``set_dont_use`` in synthesis and repair): 2,976 instances, 4.7% of the cells, under 1,725 of
-  the 8,154 M2 markers. It changes the netlist and needs a full run, with setup at SS at
-  +12.7 ps in release 1.0, and has not been tried.
+- The bar on the seven complex gates that the markers point to lost 4.2 ps of setup at global
+  route (section 3) and is not in the flow. Its first-pass marker count was not measured.
 - Cell padding (exp2) is not in the flow: the band trial showed no gain in markers, and its
   detailed route was not measured.
 - The detailed-route time before and after a fix on the same 12 threads, each with the machine's
