@@ -407,6 +407,11 @@ middle of that range, and the SDC's 8 ps of hold uncertainty covers the rest. Th
 global routes, and the hold stage after detailed routing repairs what extraction takes back,
 by Vt swaps to 8 ps and by delay buffers only where a path stays below 5 ps.
 
+Setup at SS is met with at least 10 ps of slack on the extracted parasitics, so that the
+parent's own extraction and flat timing do not take the block's paths below zero. The hold
+stage repairs setup to 12 ps before it repairs hold, by Vt swaps first and larger cells where
+the swaps cannot reach, and a hold swap must leave each cell's setup slack at 10 ps or more.
+
 7 Floorplan
 ===========
 
