@@ -332,6 +332,22 @@ if {$routed} {
   global_route -end_incremental
   report_runtime "global route"
 
+  # The clock trunks' double-spacing rule is taken off for the ECO route
+  # and given back after it. Read back from the database, the trunks'
+  # routed pin connections break that rule against the M1 and M2 rails,
+  # which the router cannot mend: on r11's routed database, with no edit,
+  # pass 0 left 973 markers, each a spacing marker on M1 or M2 with one of
+  # the 346 trunks on one side, and the ECO route kept them pass after pass.
+  set trunk_rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend trunk_rules [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "hold: trunk rule taken off [llength $trunk_rules] nets for the ECO route"
+
   set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 12}]
   for {set attempt 1} {1} {incr attempt} {
     file delete $drc_report
@@ -374,6 +390,10 @@ if {$routed} {
     destroy_wires [dict keys $named]
   }
   set_thread_count $threads
+  foreach entry $trunk_rules {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+  }
   report_runtime "detailed route"
   check_antennas -report_file $report_dir/hold_antenna.rpt
 

@@ -151,3 +151,59 @@ from the port ``scan_in[1]`` through a hold buffer and the port buffer to the SI
 needs more delay than the route stage gave it. The next FF hold path (register to register,
 ``buffer.hash_pass.queue.entry[114]`` to ``ghash.operand_q[109]``) kept +3.7 ps before the
 stage's swaps, and the third +4.2 ps. The −2.4 ps miss at SS is the same ``scan_in[1]`` path.
+
+4 Second hold stage of r11
+==========================
+
+The hold stage was run again on r11's routed database with the setup repair of ``92b3702``:
+after the Vt swaps, larger cells where the swaps cannot reach, to a 12 ps target. Its lines:
+
+.. code-block:: text
+
+   hold: routed                 func_ss   setup    -6.2 ps (TNS    -59.3)  hold    -2.4 ps (TNS     -2.4)
+   hold: routed                 func_ff   setup   119.6 ps (TNS      0.0)  hold   -17.0 ps (TNS    -17.0)
+   hold: setup swaps            func_ss   setup     8.6 ps (TNS      0.0)  hold    -2.4 ps (TNS     -2.4)
+   [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+   hold: setup sizing           func_ss   setup    12.3 ps (TNS      0.0)  hold    -2.4 ps (TNS     -2.4)
+   hold: hold swaps             shift_ff  setup  9499.6 ps (TNS      0.0)  hold     8.1 ps (TNS      0.0)
+   hold: hold buffers           func_ss   setup    12.3 ps (TNS      0.0)  hold    21.2 ps (TNS      0.0)
+   hold: hold buffers           func_ff   setup   126.5 ps (TNS      0.0)  hold     8.1 ps (TNS      0.0)
+   hold: 5 cells new, moved or resized, 10 nets to route again
+
+The estimate before the ECO route met both aims: SS setup +12.3 ps with TNS 0 and FF hold
++8.1 ps in both modes. The ECO route of the ten nets did not converge, and was stopped:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Router pass
+     - Markers
+     - Time (12 threads)
+     - Note
+   * - Attempt 1, pass 0
+     - 1,462
+     - 34 min 41 s
+     - M1 metal spacing 276, M2 metal spacing 705
+   * - Attempt 1, pass 1
+     - 1,040
+     - 30 min 35 s
+     - M1 metal spacing 276, M2 696
+   * - Attempt 1, pass 2
+     - 
+     - 
+     - stopped with ``DRT-1231 Pin config_unit.cookie_valid_q[33]_reg/SE does not have access
+       point``; the stage destroyed that net's wires and routed again
+   * - Attempt 2, pass 0
+     - 2,479
+     - about 25 min
+     - M1 metal spacing 552, M2 1,401
+   * - Attempt 2, pass 1
+     - 2,045
+     - 34 min 55 s
+     - M1 metal spacing 552, M2 1,392; stopped in pass 2 at 2,542 markers
+
+The load average was about 12 (the router alone) after the first half hour. The M1 and M2
+spacing markers did not change from one pass to the next, and doubled exactly with the second
+attempt, so the router could not remove them, and they do not come from the ten rerouted nets.
+The cause is traced in section 5.
