@@ -207,3 +207,30 @@ The load average was about 12 (the router alone) after the first half hour. The 
 spacing markers did not change from one pass to the next, and doubled exactly with the second
 attempt, so the router could not remove them, and they do not come from the ten rerouted nets.
 The cause is traced in section 5.
+
+5 Cause of the ECO route's markers
+==================================
+
+To separate the ECO's edits from the router, pass 0 of the detailed router was run on r11's
+routed database as written by the route stage, with no edit at all (a session of its own:
+``read_db``, the route stage's layers, ``detailed_route -droute_end_iter 0``, 12 threads,
+1,957 s, 24.2 GB). The route stage had ended that database with no marker.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 973.
+   Viol/Layer          M1     M2
+   Metal Spacing      276    697
+
+These are the ECO route's persistent markers exactly (276 on M1, about 700 on M2), so they come
+from reading the routed database back, not from the edits. Every one of the 973 markers has on
+one side one of the 346 nets that carry the tree stage's ``clock_trunk`` rule (double spacing,
+``flow/cts.tcl``), and the other side is a rail in 827 of them. In the route stage's own session
+the router met that rule; read back, the trunks' connections to their cells' pins break it
+against the M1 and M2 rails, and the router cannot move a rail or a pin. The doubling in the
+second attempt is consistent with the router's state of the first attempt being kept in the
+session, but that was not traced.
+
+The hold stage now takes the rule off the trunks for its ECO route and gives it back after it
+(``6241d02``); the trunks' wires keep their spacing, and only nets that the ECO route lays anew
+may come nearer to a trunk than twice the minimum.
