@@ -608,7 +608,9 @@ the rows then lies within one diagonal of the grid (36.8 µm) of a group, and 43
 tied low through its group's tie cell, except the flop's clock, which is on ``clk`` so that the
 tree builder gives it a leaf. Outputs are left open. Every spare but the flop is ``dont_touch``,
 so that no repair step resizes or removes it, and the flop is left free, since a ``dont_touch``
-flop stops the tree builder.
+flop stops the tree builder. The power connection skips ``dont_touch`` cells, so the finishing
+stage frees the spares and tie cells for it and marks them again; until then their supply pins
+lie on the rails but on no net.
 
 Spare cells are counted apart from the logic in every cell figure. The Vt mix leaves them out,
 since they carry no logic until a fix uses them and all are RVT. The floorplan check
