@@ -234,3 +234,52 @@ session, but that was not traced.
 The hold stage now takes the rule off the trunks for its ECO route and gives it back after it
 (``6241d02``); the trunks' wires keep their spacing, and only nets that the ECO route lays anew
 may come nearer to a trunk than twice the minimum.
+
+6 Third hold stage of r11
+=========================
+
+With the rule off during the ECO route (``6241d02``), the hold stage ran again on r11's routed
+database (12 threads for the router, beside r11's other steps only; load average about 12).
+Its estimate before the ECO route equals that of section 4. The ECO route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Step
+     - Markers
+     - Time
+   * - Pin access
+     - 
+     - 3 min 48 s
+   * - Pass 0
+     - 517 (no M1 marker; M2 and M3 short, recheck, end-of-line)
+     - 9 min 26 s (34 min 41 s with the rule on)
+   * - Pass 1
+     - 77
+     - 9 min 22 s
+   * - Pass 2
+     - 14
+     - 24 s
+   * - Pass 3
+     - 0
+     - 3 s
+   * - All passes
+     - 0
+     - 19 min 16 s, 26.2 GB at most
+
+The stage's own lines on the extraction of the repaired database:
+
+.. code-block:: text
+
+   hold: 0 DRC markers left after the ECO route
+   hold: repaired               func_ss   setup    12.3 ps (TNS      0.0)  hold    21.4 ps (TNS      0.0)
+   hold: repaired               func_ff   setup   140.7 ps (TNS      0.0)  hold     8.2 ps (TNS      0.0)
+   hold: repaired               shift_ss  setup  9122.8 ps (TNS      0.0)  hold    28.7 ps (TNS      0.0)
+   hold: repaired               shift_ff  setup  9499.6 ps (TNS      0.0)  hold     8.2 ps (TNS      0.0)
+   hold: 33 cells swapped to a slower flavour
+   hold: hold stage             done after  1793 s
+
+So the stage met its aims on its own extraction: SS setup +12.3 ps with TNS 0, and FF hold
++8.2 ps in both modes, with 20 setup swaps, 2 larger cells, 33 hold swaps and 3 delay buffers.
+The sign-off figures follow in the README and ``runs/runs.rst``.
