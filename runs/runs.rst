@@ -228,14 +228,39 @@ report, a review or a failing test.
      - not counted
      - ``r03_routing_placement.rst``
    * - r11
-     - ``c6ab71f``, clean clone, empty build
-     - detailed route (0 markers after 8 passes), hold stage's ECO route running at the end
+     - ``c6ab71f``, clean clone, empty build; hold stage of ``6241d02``, finish of ``9d0c8ea``
+     - detailed route (0 markers after 8 passes), hold stage (ECO route 0 markers after 4
+       passes), finish
      - 54,914 synthesized, 516 spares and 43 tie cells
-     - −10.2 (global routes)
-     - −84.7
-     - +10.0 (FF, global routes)
+     - −10.2 (global routes), +12.3 (hold stage, extracted)
+     - 0 (hold stage, extracted)
+     - +10.0 (FF, global routes), +8.2 (FF, hold stage, extracted)
      - 0
      - 16,276 after pass 0, 0 after pass 7
      - not counted
      - not counted
+     - ``r03_routing_placement.rst``, ``h01_hold_margin.rst``
+   * - exp3
+     - ``9d0c8ea`` with seven complex gates barred in synthesis and repair
+     - global route
+     - 56,027 synthesized, 516 spares
+     - −14.4 (global routes)
+     - −132.2
+     - +10.0 (FF, global routes)
+     - 0
+     - not run
+     - not counted
+     - not counted
      - ``r03_routing_placement.rst``
+   * - d1
+     - r11's routed database, router pass 0 with no edit
+     - detailed route, pass 0
+     - as r11
+     - not timed
+     - not timed
+     - not timed
+     - 
+     - 973 after pass 0, each against a clock trunk's spacing rule
+     - 
+     - 
+     - ``h01_hold_margin.rst``
