@@ -20,11 +20,16 @@ design in the psprx block specification.
 The views handed over are those of the Vt recovery ECO (``psprx_vt``). It starts from the frozen
 routed database of the block and moves cells with slack to a slower threshold-voltage flavour
 of the same footprint, so the placement, the wiring, the pins and the clock tree are those of the
-frozen block. Figures marked f03 come from the signed-off layout of the frozen RTL (commit
-``a25131e``), and figures marked v03 from the recovery on that layout and the views that
-``make views`` built from it. Release 1.0 (commit ``611562a``) rebuilt both from an empty build
-with ``make signoff`` (run rel1): the same layout, the same figures, and views that pass
-``tests/views_check.py``.
+frozen block.
+
+Release 1.1 keeps the RTL frozen at commit ``a25131e``, so the ports and their function are those
+of release 1.0. Its layout differs in the power grid, whose M9 straps are placed from the
+floorplan, in 43 groups of spare cells, and in a hold stage after detailed routing. Figures
+marked r11 come from run r11, the first full run of release 1.1. Where they concern the views,
+they were read from the views that ``make views`` built from r11's Vt recovery ECO database, or
+from that database itself. Figures marked f03 and v03 come from the signed-off layout of
+release 1.0 and its recovery, which the release run rel1 (commit ``611562a``) rebuilt with the
+same figures. They are kept only where r11 gave no figure.
 
 2 Instantiation
 ===============
@@ -78,8 +83,9 @@ functional operation.
 3 Pins
 ======
 
-The signal pins are listed by edge in the following table, read from the database of v03 with
-``flow/views_pins.py``. Positions are pin centres along the edge from the die's south-west
+The signal pins are listed by edge in the following table, read from r11's ECO database with
+``flow/views_pins.py``. The abstract gives the same pins, and every position equals that of
+release 1.0 (v03). Positions are pin centres along the edge from the die's south-west
 corner. Each pin is 0.192 µm long and 0.024 µm wide, on an M4 track on the west edge and an M5
 track on the south edge. Within a bus the pins run in bit order, bit 0 at the south end of a
 west-edge bus and at the west end of a south-edge bus. Their spacing varies between the two
@@ -240,7 +246,8 @@ No pin lies on the north or east edge or on the notch.
 ===================
 
 The outline is a square of 193.05 µm less the north-east notch, which the NIC keeps for the
-transmit engine's key cache. Its figures are listed in the following table.
+transmit engine's key cache. Its figures, read from r11's ECO database and its timing models,
+are listed in the following table. They equal those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -255,12 +262,14 @@ transmit engine's key cache. Its figures are listed in the following table.
    * - Notch
      - (115.83, 106.11) µm to the north-east corner, 77.22 × 86.94 µm
    * - Area of the L
-     - 30,554.8 µm² of die, of which the five SRAMs take 6,320 µm²; the timing models give this
-       area
+     - 30,554.8 µm² of die, of which the five SRAMs take 6,320 µm². The timing models give
+       this area.
 
 The notch holds no cell, pin, strap, wire or fill of the block on any layer, in the GDS as in
-the database, and the block's M9 straps stop at its lower edge. LEF has no rectilinear size, so
-the abstract gives the bounding box as its size and cuts its layer obstructions back to the L.
+the database (r11). The only GDS shape over it is one box on layer 235/0 that covers the whole
+bounding square, as in release 1.0. The block's M9 straps stop at y = 106.07 µm, below the
+notch's lower edge. LEF has no rectilinear size, so the abstract gives the bounding box as its
+size and cuts its layer obstructions back to the L.
 The parent's tools must take the notch from those obstructions, or from a placement and routing
 halo of its own, and not from the size.
 
@@ -269,11 +278,13 @@ halo of its own, and not from the size.
 
 ``clk`` is the only clock. Its period is 909 ps in functional mode (``scan_en`` = 0) and 10 ns in
 scan shift (``scan_en`` = 1). The constraints carry 27 ps of setup and 8 ps of hold uncertainty
-and 5% OCV derates. The block's latency from the ``clk`` pin to its 9,530 registers is listed in
-the following table. It is taken with an ideal edge at the pin, as in the timing models, and
-midway between early and late arrival as the port budgets count it. The parent's clock driver
-adds its own delay into the pin, which loads it with 18.5 fF at SS, 18.9 fF at TT and 19.4 fF
-at FF (v03).
+and 5% OCV derates. The block's latency from the ``clk`` pin to its 9,573 registers (the 9,530
+of the logic and the 43 spare flops of section 10) is listed in the following table. It is taken
+with an ideal edge at the pin, as in the timing models, and midway between early and late
+arrival as the port budgets count it. The figures are those that ``make views`` wrote beside
+the models of r11, the same in both modes. The parent's clock driver adds its own delay into the
+pin, which loads it with 18.7 fF at SS, 19.0 fF at TT and 19.6 fF at FF (r11, the pin
+capacitance of the models).
 
 .. list-table::
    :header-rows: 1
@@ -285,24 +296,25 @@ at FF (v03).
      - Latest (ps)
      - Run
    * - SS
-     - 236.7
-     - 216.9
-     - 259.1
-     - v03
+     - 238.9
+     - 220.8
+     - 257.3
+     - r11
    * - TT
-     - 183.5
-     - 166.7
-     - 207.1
-     - v03
+     - 185.7
+     - 170.6
+     - 202.9
+     - r11
    * - FF
-     - 153.9
-     - 138.9
-     - 178.7
-     - v03
+     - 156.1
+     - 142.8
+     - 174.8
+     - r11
 
-The SRAM clock pins hang on the same tree about 30 ps at SS ahead of the registers that drive
-them. The Liberty models carry the latency in their arcs, so the parent times the block's pins
-from the ``clk`` pin.
+The SRAM clock pins hang on the same tree ahead of the registers that drive their inputs. At SS
+the four packet banks lead them by 31.4 to 40.0 ps and the cookie table by 12.5 ps (r11, read
+with OpenSTA from the ECO database under the same ideal edge). The Liberty models carry the
+latency in their arcs, so the parent times the block's pins from the ``clk`` pin.
 
 6 Port budgets
 ==============
@@ -393,28 +405,41 @@ same net. The grid and its figures are listed in the following table.
      - Value
      - Run
    * - M9 straps
-     - 0.48 µm wide, 10.8 µm apart per net, north-south
-     - f03
+     - 22 on VDD and 23 on VSS, north-south, 0.48 µm wide, placed from the floorplan 2.19 to
+       10.72 µm apart per net
+     - r11
    * - Feed points
-     - 135 on VDD, 134 on VSS
-     - f03
+     - 185 on VDD, 179 on VSS
+     - r11
    * - Power on the workload run, at TT
-     - 55.1 mW, of which 37.5 mW in the SRAMs (estimate)
-     - f03
-   * - Static IR drop of the block from its feed points
-     - 2.40% (16.8 mV) on VDD, 1.80% on VSS
-     - f03
+     - 55.2 mW, of which 37.5 mW in the SRAMs (estimate)
+     - r11, ``psprx``
+   * - Static IR drop of the frozen block (``psprx``) from its feed points
+     - 0.97% (6.81 mV) on VDD, 0.85% (5.94 mV) on VSS
+     - r11, ``psprx``
+   * - Static IR drop of the recovered block (``psprx_vt``) from its feed points
+     - not yet signed off
+     - r11
    * - Leakage of the standard cells at TT, no activity, before and after the Vt recovery
-     - 102.13 µW before, 48.63 µW after, 52% less (estimate)
-     - v03
+     - 105.44 µW before, 47.80 µW after, 55% less (estimate)
+     - r11
 
-The exact feed points are generated from the database by ``flow/power_sources.py`` and are the
-ones that sign-off uses. The IR budget is 3% of the supply on each rail, of which the
-specification gives 2% to the block, from its feed points to its cells, and 1% to the parent's
-straps and bumps up to the feed points. The parent must therefore hold its own drop to the
-feed points within 1%. The worst drop of f03 lies at one clock buffer between two banks and
-exceeds the block's 2% (section 10). The leakage figures come from the layout of f03 and its
-recovery, and leave out the SRAMs, whose typical-only views state 644.5 µW for the five of them.
+The straps follow the rules of the psprx block specification, section 8, with a VDD and a VSS
+strap just inside every row end, so that every M2 rail end lies within 1.3 µm of a via stack of
+its net (1.28 µm at most in r11's floorplan check). The exact feed points are generated from the database by ``flow/power_sources.py`` and
+are the ones that sign-off uses. In r11 the 185 and 179 points of both sign-off configurations
+are exactly the crossings of the parent's straps with the M9 straps of the ECO database. VSS
+has one parent strap fewer across the die's height, which is why it has fewer points.
+
+The IR budget is 3% of the supply on each rail, of which the specification gives 2% to the
+block, from its feed points to its cells, and 1% to the parent's straps and bumps up to the feed
+points. The parent must therefore hold its own drop to the feed points within 1%. The drop and
+the power were read from the sign-off of the frozen block in r11. The worst VDD drop lies at
+the supply pin of bank B1's SRAM and the worst VSS rise at a clock leaf buffer of the round unit,
+both inside the block's 2%. Release 1.0 dropped 2.40% (f03) with straps at a fixed offset
+(section 11). The leakage figures were read from r11's frozen and ECO databases with
+``eco/vt_leakage.tcl``, and leave out the SRAMs, whose typical-only views state 644.5 µW for the
+five of them.
 
 9 Views and corners
 ===================
@@ -437,15 +462,16 @@ following table.
      - ``write_abstract_lef`` with occupied layers obstructed, cut back to the L
    * - Netlist
      - ``psprx.v``
-     - Without taps and fill
+     - Without taps and fill, with the spare and tie cells of section 10
    * - Timing models, functional
      - ``psprx_func_SS.lib``, ``psprx_func_TT.lib``, ``psprx_func_FF.lib``
-     - Mode ``func``, one mode and corner a session, from the SDC without its driving cell;
-       area of the L; ``VDD`` and ``VSS`` as power and ground pins at the corner's voltage
+     - For functional operation (mode ``func``). Each is written in a session of its own
+       from the SDC without its driving cell. It gives the area of the L, and ``VDD`` and
+       ``VSS`` as power and ground pins at the corner's voltage.
    * - Timing models, scan shift
      - ``psprx_shift_SS.lib``, ``psprx_shift_TT.lib``, ``psprx_shift_FF.lib``
-     - Mode ``shift``, written in the same way, with the case value of ``scan_en`` moved to the
-       scan flops
+     - For scan shift (mode ``shift``). They are written in the same way, with the case value
+       of ``scan_en`` moved to the scan flops.
    * - Parasitics
      - ``psprx_SS.spef``, ``psprx_TT.spef``, ``psprx_FF.spef``
      - The kit has one set of extraction rules, so the three are the same extraction
@@ -459,8 +485,7 @@ models of the mode that it times. Each library is named by mode and corner (``ps
 ``psprx_shift_SS`` and so on), and its cell is ``psprx``.
 
 The scan arcs of the shift models are listed in the following table. The figures were read from
-the models that ``make views`` built from the ECO database of run rel1, which is that of v03.
-Each range covers the eight bits of the port and both edges of the data. Clock-to-output is
+the models that ``make views`` built from r11's ECO database. Each range covers the eight bits of the port and both edges of the data. Clock-to-output is
 taken at 5.76 fF, the table point nearest to the 5 fF load of the block's own sign-off.
 
 .. list-table::
@@ -474,29 +499,29 @@ taken at 5.76 fF, the table point nearest to the 5 fF load of the block's own si
      - FF (ps)
    * - ``scan_in``
      - setup
-     - −87.1 to −47.8
-     - −84.2 to −57.4
-     - −80.6 to −64.0
+     - −91.3 to −29.7
+     - −89.7 to −50.4
+     - −85.7 to −64.6
    * - ``scan_in``
      - hold
-     - 90.4 to 146.8
-     - 91.5 to 118.5
-     - 88.0 to 110.3
+     - 70.7 to 151.3
+     - 80.9 to 121.1
+     - 87.5 to 112.5
    * - ``scan_out``
      - clock to output
-     - 471.4 to 641.3
-     - 342.1 to 463.8
-     - 267.7 to 371.9
+     - 466.9 to 635.0
+     - 339.9 to 464.1
+     - 266.6 to 372.1
    * - ``scan_en``
      - setup
-     - 1,448.0 to 1,452.1
-     - 1,102.6 to 1,143.7
-     - 911.8 to 966.1
+     - 1,455.4 to 1,460.2
+     - 1,109.6 to 1,152.3
+     - 919.9 to 975.8
    * - ``scan_en``
      - hold
-     - −542.2 to −525.5
-     - −416.6 to −397.7
-     - −349.2 to −327.7
+     - −542.1 to −525.3
+     - −415.8 to −397.6
+     - −348.5 to −327.4
 
 ``scan_en`` is timed to the SE pins of the 37 clock gates, which must be open before the first
 shift edge. Its paths to the scan flops are held at 1 in the model, as in shift. The arcs of

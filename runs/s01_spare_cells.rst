@@ -54,5 +54,23 @@ The check fails on the bad database of ``make check-floorplan-test`` (a spare in
 an undriven net, a spare moved into a bank's halo) and on exp1's placement (share 0.72%, a point
 68.1 µm from a group).
 
+On r11's final database (``make signoff``'s call of the check, at ``87fe6f9``) the groups are
+unchanged, and the share is taken of the logic after the tree and repair:
+
+.. code-block:: text
+
+   516 spare cells and 43 tie cells in 43 groups, 0.87% of 59077 logic cells
+   farthest point of the rows from a spare group 21.5 um, at (54.9, 188.6)
+   check_floorplan: PASS, 0 failures
+
+The sign-off command's drop check on r11's routed database first stopped with "the current of
+spare_30_INVx2_0, spare_27_BUFx2_0, spare_27_tie and 708 more cannot be counted, since their
+supply pins are on no supply net". The tree stage's ``global_connect`` skips ``dont_touch``
+cells (ODB-0383 for each spare), so the finishing stage now frees them for its own
+``global_connect`` and stops if any supply pin is left on no net (``finish: 516 dont_touch
+cells joined to the supplies`` in r11). The spare flops, free of ``dont_touch``, were joined
+all along. With that, r11 passed ``grid``, ``lvs``, ``structure``, ``equiv`` and ``ir`` in
+sign-off with the spares in place, with no entry for them in the configuration.
+
 The spare cells are left out of the Vt mix and the scan chains and counted apart in every cell
 figure. Their flops are on the clock tree, so they add a few leaves and a little clock power.

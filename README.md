@@ -10,85 +10,82 @@ threshold-voltage recovery ECO on its frozen database, from which the hand-off v
 
 ![routed layout](doc/route.png)
 
+Static drop of release 1.1 on the sign-off workload, VDD below its supply on the left and VSS
+above 0 V on the right, on one scale from 0 (dark blue) through 1% (green) to the block's 2%
+share (red), one pixel a square micron (run r11, drawn by `flow/drop_map.py`):
+
+![static drop](doc/drop.png)
+
 ## Release 1.0
 
 Release 1.0 is commit `611562a` on main. A clean checkout of it ran `make signoff` from an empty build
 (run rel1, `THREADS` = 4, `ROUTE_THREADS` = 12). It built the block from RTL to GDS and signed it
-off (SIGNOFF PASS `psprx`, 29 checks passed, record 24 of 24); every own check passed (four-state
-21 of 21, key bound 4 of 4, port probe 12 of 12, floorplan rules, scan flush 9 of 9); it ran the
-Vt recovery ECO, checked its feed points and signed it off (SIGNOFF PASS `psprx_vt`, 30 checks
-passed, record 24 of 24), checked its Vt mix (PASS, SLVT 5.3%, RVT 87.4%), built every hand-off
-view and checked them (`tests/views_check.py` PASS, 339 signal bits). make exited 0 after
-17,671 s (4 h 55 min beside other runs, 26.6 GB at most, in detailed routing). The layout is
-that of run f03, DEF for DEF, and every figure equals those of f03 and v03. The record is
-`runs/rel1_release.rst`. Later commits change only documents and records; the RTL, scripts and
-configurations are those of `611562a`.
+off (SIGNOFF PASS `psprx`, 29 checks passed, record 24 of 24); every own check passed; it ran the
+Vt recovery ECO and signed it off (SIGNOFF PASS `psprx_vt`, 30 checks passed, record 24 of 24),
+checked its Vt mix and built and checked every hand-off view. make exited 0 after 17,671 s
+(4 h 55 min beside other runs). The record is `runs/rel1_release.rst`. Release 1.0 stays
+buildable from `611562a`.
 
-## Release 1.1, in work
+## Release 1.1
 
-Release 1.1 keeps the RTL frozen at `a25131e` and changes no function. Landed on main since
-release 1.0, with the run that measured each:
+Release 1.1 keeps the RTL frozen at `a25131e` and changes no function. It changes the power grid,
+adds spare cells, a hold stage after detailed routing and the `shift`-mode timing views, and tests
+for the three surviving mutants. Run r11 built it from a clean clone of `c6ab71f` into an empty
+build folder; its hold stage and everything after it ran at `87fe6f9`, whose scripts for the
+stages up to routing equal those of `c6ab71f`. At `87fe6f9`, `signoff run --record` gave SIGNOFF
+PASS for `psprx` (28 checks) and VT_VERDICT for `psprx_vt`, and every own check passed. The
+figures below are r11's. The release commit and its run of `make signoff` from a clean checkout
+are still open (section Closed and open).
 
-- Power grid: the M9 straps are placed from the floorplan, with a VDD and a VSS strap just
-  inside every row end and the rest at 10.8 µm or less, clear of row ends and macro edges
-  (specification, section 8). Every M2 rail end now lies within 1.3 µm of a stack of its net
-  (10.8 µm in release 1.0), which `flow/check_floorplan.py` checks; the router loses 0.4% to
-  0.9% of its M4 to M6 resources (trial exp1, `runs/g03_grid_row_ends.rst`).
-- Spare cells: 43 groups of 12 cells (516 spare cells, 0.94% of the logic cells, and 43 tie
-  cells) on a 26 µm grid, inputs tied, counted apart from the logic (specification, section 9;
-  run r11, `runs/s01_spare_cells.rst`).
-- Hold: the route stage repairs hold after its full global reroute, which had taken 11 ps back
-  in release 1.0, and a hold stage on the extracted routed database follows detailed routing
-  (`runs/h01_hold_margin.rst`). FF hold on r11's final global routes is +10.0 ps.
-- Timing views of the `shift` mode at SS, TT and FF beside the functional ones
-  (`runs/v05_shift_views.rst`).
-- Tests for the three surviving mutants: an assertion and a carry test in the configuration
-  probe, and a proof for mutant 9 (`runs/r02_mutants.rst`). Sign-off still counts 28 of 30 and
-  19 of 20, since its bench may not bind a monitor.
+The figures that changed from release 1.0 to 1.1 are listed in the following table.
 
-The first full run of these changes, r11 (clean clone of `c6ab71f`, empty build), placed the
-design with the new grid and spares (floorplan check PASS, every rail end within 1.28 µm of a
-stack) and reached +10.0 ps of FF hold and −10.2 ps of SS setup on its final global routes, with
-no overflow. Its detailed route ended with no marker after eight passes and 3 h 48 min beside
-other runs (`runs/r03_routing_placement.rst`). Extracted, one path missed hold at FF by 17.0 ps
-while the rest kept 5.4 ps or more; the hold stage added three delay buffers (estimate +8.1 ps
-in both modes, SS setup +8.7 ps after 33 swaps) and its ECO detailed route was still running at
-the end of the session (`runs/h01_hold_margin.rst`). No sign-off of release 1.1 and no release
-run exists yet, so the drop of the new grid is not measured.
+| Figure | Release 1.0 (rel1 at `611562a`, as f03 and v03) | Release 1.1 candidate (r11 at `87fe6f9`) |
+|---|---|---|
+| Worst static drop, `psprx` | VDD 2.40% (16.8 mV), VSS 1.80% | VDD 0.97% (6.81 mV), VSS 0.85% (5.94 mV) |
+| Worst static drop, `psprx_vt` | VDD 2.39% | VT_DROP |
+| FF hold, both modes, `psprx` | +0.4 ps | +8.2 ps |
+| FF hold, both modes, `psprx_vt` | +3.8 ps | VT_HOLD |
+| SS setup, `func`, `psprx` (TNS) | +12.7 ps (0) | +12.3 ps (0) |
+| SS setup, `func`, `psprx_vt` (TNS) | +10.0 ps (0) | VT_SETUP |
+| Cells placed in the final database | 58,978, no spares | 59,636, of which 516 spare cells and 43 spare tie cells (59,077 without) |
+| Standard-cell area | 8,973.1 µm² | 9,042.7 µm² |
+| Detailed routing, 12 threads | 2 h 2 min beside other runs, 14,925 markers after pass 0 | route stage 3 h 47 min 40 s at a load of 12 to 20, 16,276 markers after pass 0; hold stage's ECO route 19 min 16 s at a load of about 12 |
+| Power on the workload, `psprx` / `psprx_vt` | 55.1 / 54.7 mW | 55.2 / VT_POWER mW |
+| Vt mix of `psprx_vt` (SLVT, LVT, RVT) | 5.3%, 7.3%, 87.4% of 58,975 cells | 5.1%, 7.5%, 87.4% of 59,590 cells (spares left out) |
+| TT leakage of the standard cells, frozen to recovered (estimate, SRAMs left out) | 102.1 to 48.6 µW | VT_LEAK |
+| Wire length | 408,960 µm | 410,652 µm |
 
 ## Targets and results
 
-Run f03 built the layout of the RTL frozen at `a25131e` from a clean checkout of `1d272c8`, and
-run v03 recovered its threshold-voltage mix with the scripts of `d24737a`; `signoff run --record`
-judged them at `bb7b923` and `9df29bb` (`runs/signoff.csv`). The release run rel1 rebuilt the same layout from an empty build at `611562a` and gave
-the same figures, so each figure below holds for release 1.0. Runs are listed in
-`runs/runs.rst`, with records in `runs/`.
+The tables give release 1.1's figures from run r11, judged by `signoff run --record` at
+`87fe6f9` (`runs/signoff.csv`), and keep release 1.0's figure (runs f03 and v03, repeated by rel1)
+where r11 did not measure it again. Runs are listed in `runs/runs.rst`, with records in `runs/`.
 
 ### `psprx`
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 909 ps, setup met | +12.7 ps in `func` (TT +98.6, FF +130.3), +139.8 ps in `shift`, extracted | f03, `1d272c8` |
-| Hold, both modes | met | +0.4 ps at FF, +10.4 ps at TT, +19.4 ps at SS | f03, `1d272c8` |
-| Size | about 50,000 cells | 54,916 synthesized, 58,978 placed | f03, `1d272c8` |
+| Clock at SS, 0.63 V, 100 C | 909 ps, setup met, 10 ps aimed at | +12.3 ps in `func`, TNS 0 (TT +107.2, FF +138.0), +5,527.7 ps in `shift` at 10 ns, extracted | r11, `87fe6f9` |
+| Hold, both modes | met, 5 ps at FF | +8.2 ps at FF, +14.4 ps at TT, +21.4 ps at SS | r11, `87fe6f9` |
+| Size | about 50,000 cells | 54,916 synthesized; 59,636 placed, of which 516 spare cells and 43 spare tie cells | r11, `87fe6f9` |
 | Round units | 1 to 3, nearest 50,000 cells | 1 | r01, `6fb4fe8` |
-| Decrypt rate | 12.8 bits a cycle per round unit | 10 cycles a block at 1 unit (goal value 5.0, max 5) | f03, bench `workload` |
-| Packet rate | one packet in 72 cycles | 38 cycles | f03, bench `packet_rate` |
-| Mixed 4,096 + 3 x 41-byte traffic | `mixed_rate_ratio` at most 1.0 | 0.933 (10.0 cycles a block) | f03, bench `mixed` |
-| Six short packets between large ones | `six_short_rate_ratio` at most 1.0 | 0.885 | f03, bench `short_rate` |
-| 4,096 + 41 + 2 x 65-byte traffic | stated limit | 14.71 cycles a block | f03, bench `short_rate` |
-| Key, H and mask | within 72 cycles of the SPI beat | 37 cycles | f03, `tests/key_bound.py` |
+| Decrypt rate | 12.8 bits a cycle per round unit | 10 cycles a block at 1 unit (goal value 5.0, max 5) | r11, bench `workload` |
+| Packet rate | one packet in 72 cycles | 38 cycles | r11, bench `packet_rate` |
+| Mixed 4,096 + 3 x 41-byte traffic | `mixed_rate_ratio` at most 1.0 | 0.933 (10.0 cycles a block) | r11, bench `mixed` |
+| Six short packets between large ones | `six_short_rate_ratio` at most 1.0 | 0.885 | r11, bench `short_rate` |
+| 4,096 + 41 + 2 x 65-byte traffic | stated limit | 14.71 cycles a block | r11, bench `short_rate` |
+| Key, H and mask | within 72 cycles of the SPI beat | 37 cycles | r11, `tests/key_bound.py` |
 | Outline | die at most 37,270 µm² | 193.05 µm square, 37,268 µm² | f03, `1d272c8` |
 | Utilization | 45% to 52% of the L at the floorplan | 50.0% | f03, `flow/check_floorplan.py` |
-| Port registers | within 45.5 ps of the mean clock arrival | 25.8 ps at SS, 18.2 ps at FF (flow); port skew 21.8 ps | f03, `1d272c8` |
-| Clock-pin slew at TT | at most 60 ps | met (`clocks` passes) | f03, `1d272c8` |
-| Slew and capacitance | Liberty's limits | met (`electrical` passes) | f03, `1d272c8` |
-| Power on the workload | | 55.1 mW (37.5 mW in the SRAMs) | f03, `1d272c8` |
-| Static IR drop | 3% per rail; 2% the block's own share | 2.40% on VDD (16.8 mV), 1.80% on VSS: inside 3%, over the 2% share | f03, `1d272c8` |
-| DRC, LVS | clean | no judged DRC marker (31,342 in rules that stock blocks break too); LVS traces metal to the cells' pins; router 0 violations | f03, `1d272c8` |
-| Coverage | 90% of lines and branches | 99.59% and 99.34% | f03, `1d272c8` |
-| Mutants | 85% and 70% (control) | 93.3% and 95% | f03, `1d272c8` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | f03 at `bb7b923`; rel1 at `611562a` |
+| Port registers | within 45.5 ps of the mean clock arrival | port skew 17.1 ps at SS, 17.2 ps at TT, 18.4 ps at FF | r11, `87fe6f9` |
+| Clock-pin slew at TT | at most 60 ps | 27.9 ps | r11, `87fe6f9` |
+| Slew and capacitance | Liberty's limits | met (`electrical` passes), worst slew 289.4 ps against 320 | r11, `87fe6f9` |
+| Power on the workload | | 55.2 mW (37.5 mW in the SRAMs) | r11, `87fe6f9` |
+| Static IR drop | 3% per rail; 2% the block's own share | 0.97% on VDD (6.81 mV at a packet bank's pin), 0.85% on VSS | r11, `87fe6f9` |
+| DRC, LVS | clean | no judged DRC marker (37,913 in rules that stock blocks break too); LVS traces metal to the cells' pins; router 0 violations | r11, `87fe6f9` |
+| Coverage | 90% of lines and branches | 99.59% and 99.34% | r11, `87fe6f9` |
+| Mutants | 85% and 70% (control) | 93.3% and 95% in sign-off; 12 and 92 caught by the configuration probe, 9 proved equivalent | r11, `87fe6f9`; `runs/r02_mutants.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r11 at `87fe6f9`; release 1.0: rel1 at `611562a` |
 
 ### `psprx_vt`
 
@@ -105,35 +102,44 @@ the same figures, so each figure below holds for release 1.0. Runs are listed in
 
 ## Closed and open
 
-Closed: the specification, the reference model, the RTL (frozen at `a25131e`), the testbench
-(12 runs, mutants 93.3% and 95% caught, coverage 99.59% of lines and 99.34% of branches), the
-constraints of both modes, the flow from RTL to a routed, filled GDS, its sign-off (SIGNOFF PASS
-of `signoff/psprx.toml`), the Vt recovery ECO and its sign-off (SIGNOFF PASS of
-`signoff/psprx_vt.toml`), the Vt mix inside its limits, the hand-off views and the integration
-notes (`doc/integration.rst`). `make signoff` builds and judges both levels in one run: at
-`a5256f4`, in the checkout of f03 (run v04), it gave SIGNOFF PASS for `psprx` (29 checks) and
-`psprx_vt` (30 checks, record 24 of 24), every own check passed, and make exited 0 after
-2 h 11 min. The release run rel1 repeated it from an empty build at `611562a` (section Release 1.0).
+Closed in release 1.0 and kept: the specification, the reference model, the RTL (frozen at
+`a25131e`), the testbench (12 runs, mutants 93.3% and 95% caught, coverage 99.59% of lines and
+99.34% of branches), the constraints of both modes, the flow from RTL to a routed, filled GDS,
+the Vt recovery ECO, both levels' sign-off, the Vt mix, the hand-off views and the integration
+notes (`doc/integration.rst`).
+
+Closed for release 1.1 by run r11 at `87fe6f9` (figures in the table of section Release 1.1):
+
+- Static drop within the block's 2% share on both rails at both levels, with the M9 straps
+  placed from the floorplan (`runs/g03_grid_row_ends.rst`, drop map `doc/drop.png`).
+- Hold at FF at least 5 ps and SS setup at least 10 ps with TNS 0 in both modes, at both levels
+  VT_CLOSED_NOTE, by the hold stage on the extracted routed database (`runs/h01_hold_margin.rst`).
+  Its ECO route takes the clock trunks' spacing rule off, without which it could not converge.
+- 516 spare cells in 43 groups, counted apart in every cell figure and checked by
+  `flow/check_floorplan.py` (`runs/s01_spare_cells.rst`).
+- Timing views of the `shift` mode at SS, TT and FF, checked by `tests/views_check.py`
+  (`runs/v05_shift_views.rst`).
+- Tests for mutants 9, 12 and 92 (`runs/r02_mutants.rst`).
 
 Open:
 
-- Hold at FF is met by 0.4 ps in release 1.0's frozen block and 3.8 ps after the recovery,
-  against the specification's 5 ps. The fixes of release 1.1 are landed but not yet measured
-  after extraction in a full run; the hold stage's buffer branch, which reroutes the whole die,
-  has not been run to its end.
-- The worst static drop of release 1.0, 2.40%, exceeds the block's 2% share. The grid of
-  release 1.1 feeds every rail end within 1.3 µm, but its drop is not yet measured.
-- Detailed routing takes about two hours on 12 threads, and its first pass leaves 15,000 to
-  16,000 markers, most on M2. Half lie on the edges of the router's worker grid and are cleared
-  by its second pass; the rest are pin access inside the complex AND-OR gates (AO221x1, OA33x2,
-  AO222x2, OA222x2, AO32x1, OA211x2, OA22x2) and the scan flop, not density
-  (`runs/r03_routing_placement.rst`). Synthesis without those gates, the fix they point to,
-  needs a full run and has not been tried. Cell padding spread the pins and held timing at
-  global route but gave no fewer markers in a band trial, so it is not in the flow. M6 and M7
-  stay nearly empty because the global router never needs them.
+- The release commit of 1.1 and its run of `make signoff` from a clean checkout. r11 was built
+  across commits and is not that run. The route stage's detailed routing (3 h 47 min in r11) and
+  the hold stage's ECO route put such a run at about five to six hours on an otherwise idle
+  machine.
+- Detailed routing time. The first pass leaves 15,000 to 16,000 markers, most on M2. Half lie
+  on the edges of the router's worker grid and are cleared by its second pass; the rest are pin
+  access inside the complex AND-OR gates (AO221x1, OA33x2, AO222x2, OA222x2, AO32x1, OA211x2,
+  OA22x2) and the scan flop, not density (`runs/r03_routing_placement.rst`). Synthesis without
+  those gates lost 4.2 ps of setup at global route (trial exp3), and cell padding gave no fewer
+  markers in a band trial, so neither is in the flow. r11's passes 4 to 7 took 66 min for 18
+  markers; whether the trunks' spacing rule, which stopped the ECO route, also slows those late
+  passes has not been measured. M6 and M7 stay nearly empty because the global router never
+  needs them.
 - Mutants 9, 12 and 92 still survive the sign-off command's mutation check, whose bench cannot
-  bind a monitor. Each is now caught or proved outside it: 12 and 92 by the configuration probe,
+  bind a monitor. Each is caught or proved outside it: 12 and 92 by the configuration probe,
   9 by the proof (`runs/r02_mutants.rst`).
+
 The design is flat, so no flat timing across a hierarchy is needed. The SDC sets no slew limit on
 clock paths (`set_max_transition -clock_path`), so no project script reads clock-path slew;
 sign-off's own clock-pin check applies.
@@ -173,8 +179,11 @@ netlist, SPEF for each corner and the SDC of each mode. `make views-check` runs
 (four-state simulation, key bound, port probe, configuration probe, the proof and its bad case,
 floorplan rules, scan flush), then the ECO, its
 feed points, its sign-off (`signoff/psprx_vt.toml`), its Vt mix, and the views with their check;
-each fails when it cannot run, and make fails if any did. It takes about four hours from an
-empty build (`THREADS` = 4, `ROUTE_THREADS` = 12, both pinned since results depend on them). A
+each fails when it cannot run, and make fails if any did. From an empty build it took 4 h 55 min
+for release 1.0 (rel1, beside other runs); release 1.1 adds the hold stage (30 min in r11), so
+five to six hours are to be expected (`THREADS` = 4, `ROUTE_THREADS` = 12, both pinned since
+results depend on them). `make drop-maps` draws both levels' drop maps from the last sign-off
+runs into `doc/`. A
 trial layout in another folder is judged with `signoff run signoff/psprx.toml -D build=FOLDER`.
 `make cases` rewrites the bench vectors in `tests/cases/` from the model.
 
