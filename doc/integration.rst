@@ -526,16 +526,18 @@ taken at 5.76 fF, the table point nearest to the 5 fF load of the block's own si
 ``scan_en`` is timed to the SE pins of the 37 clock gates, which must be open before the first
 shift edge. Its paths to the scan flops are held at 1 in the model, as in shift. The arcs of
 ``scan_in`` and ``scan_out`` equal those of the functional models, because the kit's scan flop
-has a setup and a hold check of SI that no value of SE disables. The two sets of models
-therefore differ only in the arcs of ``scan_en`` (and by less than 0.002 ps in the clock tree arcs).
+has a setup and a hold check of SI that no value of SE disables. The two sets of models of r11
+therefore differ only in the arcs of ``scan_en``, and by less than 0.001 ps in the clock tree
+arcs.
 
 In OpenSTA, a case value of 1 on the SE pin of an ``ICGx1_ASAP7_75t_R`` stops the rising clock
 edge at its output. With the case on ``scan_en`` that ``psprx_shift.sdc`` sets, the 6,027
-registers behind the clock gates get no rising clock edge. Five ``scan_in`` bits then lose their
-setup and hold arcs and five ``scan_out`` bits their clock-to-output arcs, and ``scan_en``, a
-constant there, has no arc.
-The shift models are therefore written with the case on the SE pins of the 9,528 scan flops
-instead, which clocks all 9,530 registers. A flat timing of the shift mode in OpenSTA with
+registers behind the clock gates get no rising clock edge. In r11 the chains of five
+``scan_in`` bits (0, 2, 3, 4 and 5) start behind a gate and those of five ``scan_out`` bits (0,
+3, 4, 5 and 6) end behind one, so these bits lose their scan arcs, and ``scan_en``, a constant
+there, has no arc. The shift models are therefore written with the case on the SE pins of the
+9,528 scan flops instead, which clocks all 9,573 registers. The 43 spare flops have their SE
+tied low and are clocked in either case. A flat timing of the shift mode in OpenSTA with
 ``psprx_shift.sdc`` needs the same change.
 
 The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C) libraries
@@ -544,8 +546,8 @@ the abstract and the six models have the same ports bit by bit with the same dir
 that each model is of its mode and corner and gives the area of the L. It also checks that every
 output has its clock-to-output arc, that every stream input has its setup and hold arcs in the
 functional models and every ``scan_in`` bit and ``scan_en`` theirs in the shift models, and that
-those delays fall from SS to TT to FF in each mode. On the views built from rel1's ECO database
-it passed with 339 signal bits and 30,554.796 µm². The SRAMs have a typical view only, which the
+those delays fall from SS to TT to FF in each mode. On the views of r11 it passed with 339
+signal bits and 30,554.796 µm². The SRAMs have a typical view only, which the
 constraints derate by 10% at every corner, so every figure that rests on them is an estimate.
 
 10 Known limits

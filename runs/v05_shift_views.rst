@@ -51,6 +51,13 @@ four new bad sets (a shift model without a ``scan_out`` arc, one written with th
 stopped, one with delays that do not fall from SS to FF, one named as ``func``), beside the five
 older ones.
 
+On the views that ``make views`` built from r11's Vt recovery database at ``87fe6f9`` the
+check passed again:
+
+.. code-block:: text
+
+   views_check: PASS, 339 signal bits agree in netlist, abstract and the func and shift models at SS, TT and FF; area 30554.796 um2; delays fall from SS to FF (build/views)
+
 3 Open
 ======
 
