@@ -29,7 +29,7 @@ marked r11 come from run r11, the first full run of release 1.1. Where they conc
 they were read from the views that ``make views`` built from r11's Vt recovery ECO database, or
 from that database itself. Figures marked f03 and v03 come from the signed-off layout of
 release 1.0 and its recovery, which the release run rel1 (commit ``611562a``) rebuilt with the
-same figures. They are kept only where r11 gave no figure.
+same figures. They are given only for comparison with release 1.0.
 
 2 Instantiation
 ===============
@@ -53,7 +53,7 @@ The macro is listed in the following table.
    * - Supply
      - ``VDD`` and ``VSS`` on M9 straps, 0.7 V nominal at TT
    * - Parameters
-     - none; ``ROUND_UNITS`` is fixed inside the block
+     - None. ``ROUND_UNITS`` is fixed inside the block.
 
 The block is instantiated as below. Every port must be connected, ``scan_en`` held at 0 in
 functional operation.
@@ -405,20 +405,21 @@ same net. The grid and its figures are listed in the following table.
      - Value
      - Run
    * - M9 straps
-     - 22 on VDD and 23 on VSS, north-south, 0.48 µm wide, placed from the floorplan 2.19 to
-       10.72 µm apart per net
+     - 22 on VDD and 23 on VSS, north-south, 0.48 µm wide, placed from the floorplan, 2.19 to
+       10.72 µm apart within a net
      - r11
    * - Feed points
      - 185 on VDD, 179 on VSS
      - r11
    * - Power on the workload run, at TT
-     - 55.2 mW, of which 37.5 mW in the SRAMs (estimate)
-     - r11, ``psprx``
+     - 55.2 mW in the frozen block and 54.8 mW after the recovery, of which 37.5 mW in the
+       SRAMs (estimate)
+     - r11
    * - Static IR drop of the frozen block (``psprx``) from its feed points
      - 0.97% (6.81 mV) on VDD, 0.85% (5.94 mV) on VSS
-     - r11, ``psprx``
+     - r11
    * - Static IR drop of the recovered block (``psprx_vt``) from its feed points
-     - not yet signed off
+     - 0.97% (6.81 mV) on VDD, 0.835% (5.85 mV) on VSS
      - r11
    * - Leakage of the standard cells at TT, no activity, before and after the Vt recovery
      - 105.44 µW before, 47.80 µW after, 55% less (estimate)
@@ -426,17 +427,18 @@ same net. The grid and its figures are listed in the following table.
 
 The straps follow the rules of the psprx block specification, section 8, with a VDD and a VSS
 strap just inside every row end, so that every M2 rail end lies within 1.3 µm of a via stack of
-its net (1.28 µm at most in r11's floorplan check). The exact feed points are generated from the database by ``flow/power_sources.py`` and
-are the ones that sign-off uses. In r11 the 185 and 179 points of both sign-off configurations
-are exactly the crossings of the parent's straps with the M9 straps of the ECO database. VSS
-has one parent strap fewer across the die's height, which is why it has fewer points.
+its net (1.28 µm at most in r11's floorplan check). The exact feed points are generated from the
+database by ``flow/power_sources.py`` and are the ones that sign-off uses. In r11 the 185 and
+179 points of both sign-off configurations are exactly the crossings of the parent's straps
+with the M9 straps of the ECO database. VSS has fewer points because the parent has one VSS
+strap fewer across the die's height.
 
 The IR budget is 3% of the supply on each rail, of which the specification gives 2% to the
 block, from its feed points to its cells, and 1% to the parent's straps and bumps up to the feed
 points. The parent must therefore hold its own drop to the feed points within 1%. The drop and
-the power were read from the sign-off of the frozen block in r11. The worst VDD drop lies at
-the supply pin of bank B1's SRAM and the worst VSS rise at a clock leaf buffer of the round unit,
-both inside the block's 2%. Release 1.0 dropped 2.40% (f03) with straps at a fixed offset
+the power were read from r11's sign-off of both blocks. In both the worst VDD drop lies at the
+supply pin of bank B1's SRAM and the worst VSS rise at a clock leaf buffer of the round unit,
+inside the block's 2%. Release 1.0 dropped 2.40% (f03) with straps at a fixed offset
 (section 11). The leakage figures were read from r11's frozen and ECO databases with
 ``eco/vt_leakage.tcl``, and leave out the SRAMs, whose typical-only views state 644.5 µW for the
 five of them.
@@ -485,8 +487,9 @@ models of the mode that it times. Each library is named by mode and corner (``ps
 ``psprx_shift_SS`` and so on), and its cell is ``psprx``.
 
 The scan arcs of the shift models are listed in the following table. The figures were read from
-the models that ``make views`` built from r11's ECO database. Each range covers the eight bits of the port and both edges of the data. Clock-to-output is
-taken at 5.76 fF, the table point nearest to the 5 fF load of the block's own sign-off.
+the models that ``make views`` built from r11's ECO database. Each range covers the eight bits
+of the port and both edges of the data. Clock-to-output is taken at 5.76 fF, the table point
+nearest to the 5 fF load of the block's own sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -547,10 +550,52 @@ that each model is of its mode and corner and gives the area of the L. It also c
 output has its clock-to-output arc, that every stream input has its setup and hold arcs in the
 functional models and every ``scan_in`` bit and ``scan_en`` theirs in the shift models, and that
 those delays fall from SS to TT to FF in each mode. On the views of r11 it passed with 339
-signal bits and 30,554.796 µm². The SRAMs have a typical view only, which the
-constraints derate by 10% at every corner, so every figure that rests on them is an estimate.
+signal bits and 30,554.796 µm². The SRAMs have a typical view only, which the constraints
+derate by 10% at every corner, so every figure that rests on them is an estimate.
 
-10 Known limits
+10 Spare cells
+==============
+
+The block contains 43 groups of spare cells for a functional fix in metal only, spread on a 26 µm
+grid over the rows (psprx block specification, section 9). Each group holds the 12 cells in the
+following table, all RVT, and one ``TIELOx1`` that ties every spare input of the group low. The
+counts were read from r11's ECO database and netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Cell
+     - In a group
+     - In the block
+   * - ``INVx2``
+     - 2
+     - 86
+   * - ``BUFx2``
+     - 1
+     - 43
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 86 each
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 43 each
+   * - ``SDFHx1``
+     - 1
+     - 43
+   * - ``TIELOx1``
+     - 1
+     - 43
+
+Every spare output is open. The spare flop is clocked by ``clk`` from a leaf of the tree and lies
+in no scan chain, and its D, SI and SE are tied low. Cells of group G are named
+``spare_G_CELL_N``, its tie cell ``spare_G_tie`` and the tied net ``spare_G_low``. The spares
+are in the netlist, the GDS and the SPEF, and touch no path to a port, so the timing models do
+not depend on them. A metal-only fix of the block connects them through its metal and via
+layers alone, and keeps the outline and the pins. The block's views are then built again, and
+the parent must be timed with the new models.
+
+11 Known limits
 ===============
 
 The limits that the integration must allow for are listed in the following table.
@@ -568,21 +613,29 @@ The limits that the integration must allow for are listed in the following table
    * - Packets of mixed size
      - The block and packet rates hold while at most two banks' worth of packets lie between
        two large ones (psprx interface, section 7). One 4,096-byte, one 41-byte and two 65-byte
-       packets repeated run at 14.71 cycles a block (f03).
+       packets repeated run at 14.71 cycles a block (f03, r11).
      - stated
    * - SRAM views
      - ``fakeram_256x128`` and ``fakeram_256x64`` have typical Liberty only, so SRAM timing,
        power and leakage are estimates
      - stated
+   * - Setup margin
+     - Functional setup at SS is met by 6.6 ps after the recovery (``psprx_vt``, r11's
+       sign-off) and by 12.3 ps in the frozen block (``psprx``). After the recovery it is below
+       the 10 ps that the psprx block specification (section 6) keeps for the parent's own
+       extraction and flat timing.
+     - open
    * - Hold margin
-     - Hold at FF is met by 3.8 ps after the recovery (v03) and by 0.4 ps in the frozen block
-       (f03), inside the block. A flat timing of the parent with the block's netlist and SPEF
-       can read the block's own hold paths a few picoseconds worse than the block alone, and
-       may then show misses inside it; the models hide those paths, and time only the ports.
-     - open
+     - Hold at FF is met by 10.6 ps in both modes after the recovery (``psprx_vt``, r11's
+       sign-off), with 17.4 ps at TT and 23.9 ps at SS, and by 8.2 ps in the frozen block
+       (``psprx``). Both are above the specification's 5 ps. A flat timing of the parent with
+       the block's netlist and SPEF can read the block's own hold paths a few picoseconds worse
+       than the block alone. The models hide those paths and time only the ports.
+     - met
    * - Static drop
-     - The worst static drop, 2.40% (16.8 mV at one clock buffer between banks B2 and B3),
-       passes the 3% limit but exceeds the block's 2% share of it (f03); 99.9% of the cells lie
-       within 0.96%. With the parent's full 1% on top, that cell would see 3.4%, above the 3%
-       of the budget: at that spot the parent has 0.6% left for its own drop to the feed points.
-     - open
+     - The worst static drop after the recovery is 0.97% (6.81 mV) on VDD, at the supply pin
+       of bank B1's SRAM, and 0.835% (5.85 mV) on VSS (``psprx_vt``, r11's sign-off). The
+       frozen block gives 0.97% and 0.85%. Both lie inside the block's 2% share of the 3%
+       limit, so with the parent's full 1% on top the worst point sees 1.97%. Release 1.0
+       dropped 2.40% at one clock buffer between banks B2 and B3 (f03).
+     - met

@@ -230,7 +230,7 @@ report, a review or a failing test.
    * - r11
      - ``c6ab71f``, clean clone, empty build; hold stage of ``6241d02``, finish of ``9d0c8ea``
      - detailed route (0 markers after 8 passes), hold stage (ECO route 0 markers after 4
-       passes), finish
+       passes), finish, sign-off of both levels (SIGNOFF PASS; ``r11_signoff.rst``)
      - 54,914 synthesized, 516 spares and 43 tie cells
      - −10.2 (global routes), +12.3 (hold stage, extracted)
      - 0 (hold stage, extracted)
@@ -239,7 +239,7 @@ report, a review or a failing test.
      - 16,276 after pass 0, 0 after pass 7
      - not counted
      - not counted
-     - ``r03_routing_placement.rst``, ``h01_hold_margin.rst``
+     - ``r03_routing_placement.rst``, ``h01_hold_margin.rst``, ``r11_signoff.rst``
    * - exp3
      - ``9d0c8ea`` with seven complex gates barred in synthesis and repair
      - global route

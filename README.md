@@ -12,7 +12,8 @@ threshold-voltage recovery ECO on its frozen database, from which the hand-off v
 
 Static drop of release 1.1 on the sign-off workload, VDD below its supply on the left and VSS
 above 0 V on the right, on one scale from 0 (dark blue) through 1% (green) to the block's 2%
-share (red), one pixel a square micron (run r11, drawn by `flow/drop_map.py`):
+share (red), one pixel a square micron (`psprx` in run r11, drawn by `flow/drop_map.py`; that of
+`psprx_vt` is `doc/drop_vt.png`):
 
 ![static drop](doc/drop.png)
 
@@ -33,7 +34,7 @@ adds spare cells, a hold stage after detailed routing and the `shift`-mode timin
 for the three surviving mutants. Run r11 built it from a clean clone of `c6ab71f` into an empty
 build folder; its hold stage and everything after it ran at `87fe6f9`, whose scripts for the
 stages up to routing equal those of `c6ab71f`. At `87fe6f9`, `signoff run --record` gave SIGNOFF
-PASS for `psprx` (28 checks) and VT_VERDICT for `psprx_vt`, and every own check passed. The
+PASS for `psprx` (28 checks) and SIGNOFF PASS (29 checks) for `psprx_vt`, and every own check passed. The
 figures below are r11's. The release commit and its run of `make signoff` from a clean checkout
 are still open (section Closed and open).
 
@@ -42,17 +43,17 @@ The figures that changed from release 1.0 to 1.1 are listed in the following tab
 | Figure | Release 1.0 (rel1 at `611562a`, as f03 and v03) | Release 1.1 candidate (r11 at `87fe6f9`) |
 |---|---|---|
 | Worst static drop, `psprx` | VDD 2.40% (16.8 mV), VSS 1.80% | VDD 0.97% (6.81 mV), VSS 0.85% (5.94 mV) |
-| Worst static drop, `psprx_vt` | VDD 2.39% | VT_DROP |
+| Worst static drop, `psprx_vt` | VDD 2.39% | VDD 0.97% (6.81 mV), VSS 0.84% (5.85 mV) |
 | FF hold, both modes, `psprx` | +0.4 ps | +8.2 ps |
-| FF hold, both modes, `psprx_vt` | +3.8 ps | VT_HOLD |
+| FF hold, both modes, `psprx_vt` | +3.8 ps | +10.6 ps |
 | SS setup, `func`, `psprx` (TNS) | +12.7 ps (0) | +12.3 ps (0) |
-| SS setup, `func`, `psprx_vt` (TNS) | +10.0 ps (0) | VT_SETUP |
+| SS setup, `func`, `psprx_vt` (TNS) | +10.0 ps (0) | +6.6 ps (0), short of the 10 ps aimed at (pending) |
 | Cells placed in the final database | 58,978, no spares | 59,636, of which 516 spare cells and 43 spare tie cells (59,077 without) |
 | Standard-cell area | 8,973.1 µm² | 9,042.7 µm² |
 | Detailed routing, 12 threads | 2 h 2 min beside other runs, 14,925 markers after pass 0 | route stage 3 h 47 min 40 s at a load of 12 to 20, 16,276 markers after pass 0; hold stage's ECO route 19 min 16 s at a load of about 12 |
-| Power on the workload, `psprx` / `psprx_vt` | 55.1 / 54.7 mW | 55.2 / VT_POWER mW |
-| Vt mix of `psprx_vt` (SLVT, LVT, RVT) | 5.3%, 7.3%, 87.4% of 58,975 cells | 5.1%, 7.5%, 87.4% of 59,590 cells (spares left out) |
-| TT leakage of the standard cells, frozen to recovered (estimate, SRAMs left out) | 102.1 to 48.6 µW | VT_LEAK |
+| Power on the workload, `psprx` / `psprx_vt` | 55.1 / 54.7 mW | 55.2 / 54.8 mW |
+| Vt mix of `psprx_vt` (SLVT, LVT, RVT) | 5.3%, 7.3%, 87.4% of 58,975 cells | 5.1%, 7.6%, 87.3% of 59,074 cells (spares left out) |
+| TT leakage of the standard cells, frozen to recovered (estimate, SRAMs left out) | 102.1 to 48.6 µW | 105.4 to 47.8 µW |
 | Wire length | 408,960 µm | 410,652 µm |
 
 ## Targets and results
@@ -91,14 +92,14 @@ where r11 did not measure it again. Runs are listed in `runs/runs.rst`, with rec
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Vt mix by cell count | SLVT at most 28%, RVT at least 33% | SLVT 5.3%, LVT 7.3%, RVT 87.4% of 58,975 cells (frozen: 10.7%, 25.3%, 64.1%) | v03, `d24737a`; `runs/vt_f03_mix.txt` |
-| TT leakage, standard cells (estimate, SRAMs left out) | recovered | 102.1 µW frozen, 48.6 µW after recovery | v03, `runs/vt_f03_leakage.txt` |
-| Frozen database | no cell added, removed or moved, no net rerouted | 0, 0, 0, 0; 15,637 cells resized | v03 at `9df29bb` |
-| Setup at SS, hold at FF, both modes | met | setup +10.0 ps (TT +96.9, FF +134.3); hold +3.8 ps at FF (TT +18.5, SS +31.4) | v03 at `9df29bb` |
-| Static IR drop | 3% per rail | 2.39% on VDD | v03 at `9df29bb` |
-| Power on the workload | | 54.7 mW | v03 at `9df29bb` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with the record) | v03 at `9df29bb`; v04 at `a5256f4`; rel1 at `611562a` |
-| Hand-off views | every view built and consistent | GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC of both modes; `tests/views_check.py` PASS with 339 signal bits | rel1 at `611562a` |
+| Vt mix by cell count | SLVT at most 28%, RVT at least 33% | SLVT 5.1%, LVT 7.6%, RVT 87.3% of 59,074 cells, spare cells left out (frozen: 11.3%, 25.0%, 63.7%) | r11, `87fe6f9`, `eco/vt_mix.py` |
+| TT leakage, standard cells (estimate, SRAMs left out) | recovered | 105.4 µW frozen, 47.8 µW after recovery | r11, `make vt-leakage` at `87fe6f9` |
+| Frozen database | no cell added, removed or moved, no net rerouted | `frozen` passes, 26 of 26 items | r11 at `87fe6f9` |
+| Setup at SS, hold at FF, both modes | met; 10 ps of setup and 5 ps of hold aimed at | setup +6.6 ps, TNS 0 (TT +102.1, FF +140.5), on an input port path; hold +10.6 ps at FF (TT +17.4, SS +23.9) | r11 at `87fe6f9` |
+| Static IR drop | 3% per rail; 2% the block's own share | 0.97% on VDD, 0.84% on VSS | r11 at `87fe6f9` |
+| Power on the workload | | 54.8 mW | r11 at `87fe6f9` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r11 at `87fe6f9`; release 1.0: rel1 at `611562a` |
+| Hand-off views | every view built and consistent | GDS, LEF, Liberty of `func` and `shift` for SS, TT and FF, SPEF for SS, TT and FF, netlist, SDC of both modes; `tests/views_check.py` PASS with 339 signal bits | r11 at `87fe6f9` |
 
 ## Closed and open
 
@@ -112,8 +113,8 @@ Closed for release 1.1 by run r11 at `87fe6f9` (figures in the table of section 
 
 - Static drop within the block's 2% share on both rails at both levels, with the M9 straps
   placed from the floorplan (`runs/g03_grid_row_ends.rst`, drop map `doc/drop.png`).
-- Hold at FF at least 5 ps and SS setup at least 10 ps with TNS 0 in both modes, at both levels
-  VT_CLOSED_NOTE, by the hold stage on the extracted routed database (`runs/h01_hold_margin.rst`).
+- Hold at FF at least 5 ps in both modes at both levels, and SS setup at least 10 ps with TNS 0
+  in `psprx`, by the hold stage on the extracted routed database (`runs/h01_hold_margin.rst`).
   Its ECO route takes the clock trunks' spacing rule off, without which it could not converge.
 - 516 spare cells in 43 groups, counted apart in every cell figure and checked by
   `flow/check_floorplan.py` (`runs/s01_spare_cells.rst`).
@@ -127,6 +128,13 @@ Open:
   across commits and is not that run. The route stage's detailed routing (3 h 47 min in r11) and
   the hold stage's ECO route put such a run at about five to six hours on an otherwise idle
   machine.
+- SS setup in `psprx_vt` is +6.6 ps in sign-off, short of the 10 ps aimed at (listed in
+  `signoff/pending`). The Vt recovery kept 10.0 ps in its own timing, but the worst path is an
+  input port path (`m_axis_tready` to `egress.m_axis_tdata[20]_reg/D`), whose budget counts
+  from the register nearest the mean clock arrival. The recovery's swaps move the arrivals a
+  little, and sign-off, reading the SDC on the recovered database, can choose another register
+  and shift every port budget by a few picoseconds. One attempt (r11); the recovery has to keep
+  the port paths a few picoseconds above the aim, or time them against sign-off's reference.
 - Detailed routing time. The first pass leaves 15,000 to 16,000 markers, most on M2. Half lie
   on the edges of the router's worker grid and are cleared by its second pass; the rest are pin
   access inside the complex AND-OR gates (AO221x1, OA33x2, AO222x2, OA222x2, AO32x1, OA211x2,
