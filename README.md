@@ -34,9 +34,10 @@ adds spare cells, a hold stage after detailed routing and the `shift`-mode timin
 for the three surviving mutants. Run r11 built it from a clean clone of `c6ab71f` into an empty
 build folder; its hold stage and everything after it ran at `87fe6f9`, whose scripts for the
 stages up to routing equal those of `c6ab71f`. At `87fe6f9`, `signoff run --record` gave SIGNOFF
-PASS for `psprx` (28 checks) and SIGNOFF PASS (29 checks) for `psprx_vt`, and every own check passed. The
-figures below are r11's. The release commit and its run of `make signoff` from a clean checkout
-are still open (section Closed and open).
+PASS for `psprx` (28 checks) and SIGNOFF PASS (29 checks) for `psprx_vt`, and every own check
+passed (`runs/r11_signoff.rst`). The figures below and the integration notes are r11's. The
+release commit and its run of `make signoff` from a clean checkout are still open (section
+Closed and open). The README's figures come from commit `7b3230f`'s records.
 
 The figures that changed from release 1.0 to 1.1 are listed in the following table.
 
@@ -147,6 +148,9 @@ Open:
 - Mutants 9, 12 and 92 still survive the sign-off command's mutation check, whose bench cannot
   bind a monitor. Each is caught or proved outside it: 12 and 92 by the configuration probe,
   9 by the proof (`runs/r02_mutants.rst`).
+- The cookie table's clock pin now leads the registers that drive it by 12.5 ps at SS (38.7 ps
+  in release 1.0, about 30 ps planned), read on r11's recovered database for the integration
+  notes. Hold passes sign-off; the cause has not been traced.
 
 The design is flat, so no flat timing across a hierarchy is needed. The SDC sets no slew limit on
 clock paths (`set_max_transition -clock_path`), so no project script reads clock-path slew;
