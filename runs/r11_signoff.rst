@@ -130,15 +130,38 @@ with ``setup_slack_ns=0.006611 hold_slack_ns=0.010633 power_mw=54.776``. The dro
 vt-leakage`` 105.44 µW frozen and 47.80 µW recovered at TT (estimate, SRAMs left out).
 
 The worst setup path at SS is ``m_axis_tready to egress.m_axis_tdata[20]_reg/D`` at +6.6 ps,
-while the recovery's own timing kept 10.0 ps. The input delay of that port counts from the
-clock pin of the register nearest the mean clock arrival, which the SDC chooses when it is read.
-The recovery reads it on the frozen database and keeps the leaf nets of the chosen pins as they
-are. Sign-off reads it on the recovered database, where the swapped registers' pin loads have
-moved the arrivals by fractions of a picosecond, and the mean moved from 306.1 to 306.0 ps, so
-it can choose another register and shift each port budget by a few picoseconds. That the chosen
-register differs was not checked. The 10 ps aim for ``psprx_vt`` is therefore missed after one
-attempt and listed in ``signoff/pending``. In release 1.0 the same recovery ended at +10.0 ps
-on a register path.
+while the recovery's own timing kept 10.0 ps. A session of one corner (``load_design`` of
+``flow/common.tcl`` with the SS libraries, the functional SDC and each database's SPEF) read
+the same path at +28.0 ps on the frozen database and +5.8 ps on the recovered one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Point of the path
+     - Frozen (``psprx``)
+     - Recovered (``psprx_vt``)
+   * - Reference register of the port delays
+     - ``config_unit.epoch[1].master_key_q[136]_reg/CLK``
+     - the same
+   * - Port arrival
+     - 791.1 ps
+     - 791.4 ps
+   * - Data arrival at D
+     - 1,100.9 ps
+     - 1,113.4 ps
+   * - Capture flop, library setup time
+     - SDFHx1 LVT, 31.7 ps
+     - SDFHx1 RVT, 41.2 ps
+   * - Slack
+     - +28.0 ps
+     - +5.8 ps
+
+The recovery swapped the capture flop to RVT and the cells of its data path to slower flavours,
+so 22 ps went. The port's reference register did not move, so the port budget is not the cause.
+Why the recovery's timing in six scenes read 10.0 ps after those swaps has not been traced.
+The 10 ps aim for ``psprx_vt`` is therefore missed after one attempt and listed in
+``signoff/pending``. In release 1.0 the same recovery ended at +10.0 ps on a register path.
 
 4 Not run
 =========

@@ -130,12 +130,12 @@ Open:
   the hold stage's ECO route put such a run at about five to six hours on an otherwise idle
   machine.
 - SS setup in `psprx_vt` is +6.6 ps in sign-off, short of the 10 ps aimed at (listed in
-  `signoff/pending`). The Vt recovery kept 10.0 ps in its own timing, but the worst path is an
-  input port path (`m_axis_tready` to `egress.m_axis_tdata[20]_reg/D`), whose budget counts
-  from the register nearest the mean clock arrival. The recovery's swaps move the arrivals a
-  little, and sign-off, reading the SDC on the recovered database, can choose another register
-  and shift every port budget by a few picoseconds. One attempt (r11); the recovery has to keep
-  the port paths a few picoseconds above the aim, or time them against sign-off's reference.
+  `signoff/pending`). The worst path runs from the input `m_axis_tready` to
+  `egress.m_axis_tdata[20]_reg/D`. The recovery moved that flop from LVT to RVT (library setup
+  time 31.7 to 41.2 ps at SS) and its data path to slower cells, which took the path from
+  +28.0 to +5.8 ps in a session of one corner, while the recovery's own timing of six scenes
+  still read 10.0 ps. The port's reference register is the same on both databases. Why the
+  recovery's timing differs has not been traced. One attempt (r11).
 - Detailed routing time. The first pass leaves 15,000 to 16,000 markers, most on M2. Half lie
   on the edges of the router's worker grid and are cleared by its second pass; the rest are pin
   access inside the complex AND-OR gates (AO221x1, OA33x2, AO222x2, OA222x2, AO32x1, OA211x2,
