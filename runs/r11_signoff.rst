@@ -159,7 +159,12 @@ the same path at +28.0 ps on the frozen database and +5.8 ps on the recovered on
 
 The recovery swapped the capture flop to RVT and the cells of its data path to slower flavours,
 so 22 ps went. The port's reference register did not move, so the port budget is not the cause.
-Why the recovery's timing in six scenes read 10.0 ps after those swaps has not been traced.
+Both swaps are in the recovery's list (``vt_swaps.txt``: ``egress.m_axis_tdata[20]_reg``
+SDFHx1 LVT to RVT, and ``place3039``, ``place3043``, ``place4735`` of the new worst path), so
+the database holds what the recovery decided. The recovery's own session read 10.0 ps after its
+last pass of 16,040 swaps, while a fresh session on the written database reads 5.8 ps (one
+corner) and sign-off 6.6 ps. Its timing, updated swap by swap, is therefore not that of a fresh
+read of the result. Where the two part was not traced.
 The 10 ps aim for ``psprx_vt`` is therefore missed after one attempt and listed in
 ``signoff/pending``. In release 1.0 the same recovery ended at +10.0 ps on a register path.
 

@@ -134,8 +134,9 @@ Open:
   `egress.m_axis_tdata[20]_reg/D`. The recovery moved that flop from LVT to RVT (library setup
   time 31.7 to 41.2 ps at SS) and its data path to slower cells, which took the path from
   +28.0 to +5.8 ps in a session of one corner, while the recovery's own timing of six scenes
-  still read 10.0 ps. The port's reference register is the same on both databases. Why the
-  recovery's timing differs has not been traced. One attempt (r11).
+  still read 10.0 ps. The port's reference register is the same on both databases. A fresh
+  read of the recovered database disagrees with the recovery's timing, updated swap by swap;
+  where they part has not been traced. One attempt (r11).
 - Detailed routing time. The first pass leaves 15,000 to 16,000 markers, most on M2. Half lie
   on the edges of the router's worker grid and are cleared by its second pass; the rest are pin
   access inside the complex AND-OR gates (AO221x1, OA33x2, AO222x2, OA222x2, AO32x1, OA211x2,
