@@ -106,15 +106,100 @@ report_runtime "parasitics"
 # it because set_load is timed wrongly until they are. The helper that the
 # SDC sources refuses a second input delay with a reference pin on a port,
 # which the second mode would give, so its record is cleared between modes.
+# The helper also records the register that it chose; that record is
+# cleared before each mode too, so that each mode's reference is known.
+set reference_pins {}
 foreach mode $modes {
   sta::set_cmd_scene [sta::find_scene ${mode}_ss]
   if {[namespace exists ::clock_arrival]} {
     set ::clock_arrival::referenced {}
+    array unset ::clock_arrival::chosen
   }
   source constraints/psprx_$mode.sdc
+  set chosen [array names ::clock_arrival::chosen clk,*]
+  if {[llength $chosen] != 1} {
+    error "vt_recovery: the $mode constraints chose [llength $chosen] reference registers for clk, not one"
+  }
+  dict set reference_pins $mode $::clock_arrival::chosen([lindex $chosen 0])
 }
 read_parasitics
 report_runtime "constraints"
+
+# ----------------------------------------------------------------------------
+# Port guard
+# ----------------------------------------------------------------------------
+# The helper takes the register nearest the mean arrival over the corners
+# loaded: three per mode here, one in each of sign-off's sessions. Registers
+# at the same mean differ in their early and late arrivals, since their
+# branches differ in derated delay and slew, so sign-off's reference can
+# arrive a few ps earlier or later than this session's, and a port path then
+# loses up to that much slack (r11: the recovery read m_axis_tready to
+# egress.m_axis_tdata[20]_reg/D at 10.3 ps, sign-off at 6.6 ps). Port paths
+# therefore keep a guard on top of the margins, for each scene: the most by
+# which the early arrival of a register within 1 ps of the scene's mean
+# precedes the reference's early arrival, or its late arrival follows the
+# reference's late one.
+set guard_window 1.0
+proc port_guards {} {
+  global modes reference_pins guard_window
+  lassign [::clock_arrival::measure clk] name pins means
+  set guards {}
+  foreach mode $modes {
+    set reference [lindex [[dict get $reference_pins $mode] vertices] 0]
+    set reference_early [::clock_arrival::edges $reference rise min]
+    set reference_late  [::clock_arrival::edges $reference rise max]
+    foreach corner {ss tt ff} {
+      set scene ${mode}_$corner
+      set key [list clk $scene rise]
+      if {![dict exists $means $scene]} {
+        error "vt_recovery: no mean clock arrival in $scene"
+      }
+      # A reference register behind a clock gate held by scan_en gets no
+      # clock in shift here (see the modes above), and nor do the port
+      # delays that refer to it: there is nothing to guard.
+      if {![dict exists $reference_early $key] || ![dict exists $reference_late $key]} {
+        dict set guards $scene [list 0.0 0]
+        continue
+      }
+      set mean [dict get $means $scene]
+      set guard 0.0
+      set count 0
+      dict for {pin scene_means} $pins {
+        if {![dict exists $scene_means $scene] || abs([dict get $scene_means $scene] - $mean) > $guard_window * 1e-12} {
+          continue
+        }
+        set vertex [lindex [$pin vertices] 0]
+        set early [::clock_arrival::edges $vertex rise min]
+        set late  [::clock_arrival::edges $vertex rise max]
+        if {![dict exists $early $key] || ![dict exists $late $key]} {
+          continue
+        }
+        incr count
+        set guard [expr {max($guard, [dict get $reference_early $key] - [dict get $early $key], \
+                                     [dict get $late $key] - [dict get $reference_late $key])}]
+      }
+      if {!$count} {
+        error "vt_recovery: no register within $guard_window ps of the mean arrival in $scene"
+      }
+      dict set guards $scene [list [expr {$guard * 1e12}] $count]
+    }
+  }
+  return $guards
+}
+set port_guard {}
+dict for {scene entry} [port_guards] {
+  lassign $entry guard count
+  dict set port_guard $scene $guard
+  if {$count} {
+    puts [format "vt: port guard %-9s %5.2f ps over %4d registers within %.1f ps of the mean" $scene $guard $count $guard_window]
+  } else {
+    puts [format "vt: port guard %-9s none, the reference register has no clock in this scene" $scene]
+  }
+}
+dict for {mode pin} $reference_pins {
+  puts "vt: port reference of $mode: [get_full_name $pin]"
+}
+report_runtime "port guard"
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -197,15 +282,32 @@ set frozen_mix [vt_counts]
 puts "vt: frozen mix [format_mix $frozen_mix]"
 report_runtime "frozen timing"
 
+# The searches of one scene and side: every endpoint's worst path below the
+# margin, and every port path below the margin and the port guard, each
+# with the key of its floor. A port path's floor is kept apart from its
+# endpoint's, which a register path may set.
+proc searches {scene side} {
+  global setup_margin hold_margin port_guard
+  set limit [expr {$side eq "max" ? $setup_margin : $hold_margin}]
+  set port_limit [expr {$limit + [dict get $port_guard $scene]}]
+  return [list \
+    [list $limit register [list -slack_max $limit]] \
+    [list $port_limit input [list -from [all_inputs -no_clocks] -slack_max $port_limit]] \
+    [list $port_limit output [list -to [all_outputs] -slack_max $port_limit]]]
+}
+
 # Endpoints already inside a margin keep at least their frozen slack.
 proc near_endpoints {} {
-  global scenes setup_margin hold_margin
+  global scenes
   set near {}
   foreach scene $scenes {
-    foreach {side limit} [list max $setup_margin min $hold_margin] {
-      foreach path_end [find_timing_paths -scenes $scene -path_delay $side -slack_max $limit \
-                          -group_path_count 1000000 -endpoint_path_count 1] {
-        lappend near [list $scene $side [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+    foreach side {max min} {
+      foreach search [searches $scene $side] {
+        lassign $search limit kind options
+        foreach path_end [find_timing_paths -scenes $scene -path_delay $side {*}$options \
+                            -group_path_count 1000000 -endpoint_path_count 1] {
+          lappend near [list $scene $side [get_full_name [$path_end pin]] $kind [expr {[$path_end slack] * 1e12}]]
+        }
       }
     }
   }
@@ -214,8 +316,8 @@ proc near_endpoints {} {
 
 set floors {}
 foreach entry [near_endpoints] {
-  lassign $entry scene side pin slack
-  dict set floors [list $scene $side $pin] $slack
+  lassign $entry scene side pin kind slack
+  dict set floors [list $scene $side $pin $kind] $slack
 }
 puts "vt: [dict size $floors] endpoints lie inside the margins in the frozen database"
 
@@ -298,8 +400,8 @@ set clock_cells [clock_network]
 # swapped register on the same leaf net would move that pin's arrival and
 # shift every port budget a little, so those registers stay as they are.
 set reference_leaves {}
-foreach key [array names ::clock_arrival::chosen] {
-  set pin [sta::sta_to_db_pin $::clock_arrival::chosen($key)]
+foreach pin [dict values $reference_pins] {
+  set pin [sta::sta_to_db_pin $pin]
   if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
     foreach iterm [[$pin getNet] getITerms] {
       dict set reference_leaves [$iterm getInst] 1
@@ -468,22 +570,25 @@ proc path_cell_delays {path_end} {
 # A timing miss keeps what its paths touch, read at once, since the next
 # search frees the path ends of the last.
 proc misses {} {
-  global scenes floors setup_margin hold_margin frozen_electrical
+  global scenes floors frozen_electrical
   set timing {}
   foreach scene $scenes {
-    foreach {side limit} [list max $setup_margin min $hold_margin] {
-      foreach path_end [find_timing_paths -scenes $scene -path_delay $side -slack_max $limit \
-                          -group_path_count 1000000 -endpoint_path_count 1] {
-        set pin [get_full_name [$path_end pin]]
-        set slack [expr {[$path_end slack] * 1e12}]
-        set floor $limit
-        if {[dict exists $floors [list $scene $side $pin]]} {
-          set floor [dict get $floors [list $scene $side $pin]]
-        }
-        if {$slack < $floor - 0.01} {
-          lassign [path_instances $path_end] on_path beside
-          lappend timing [list $side [expr {$floor - $slack}] $scene $pin $slack \
-            $on_path $beside [path_cell_delays $path_end]]
+    foreach side {max min} {
+      foreach search [searches $scene $side] {
+        lassign $search limit kind options
+        foreach path_end [find_timing_paths -scenes $scene -path_delay $side {*}$options \
+                            -group_path_count 1000000 -endpoint_path_count 1] {
+          set pin [get_full_name [$path_end pin]]
+          set slack [expr {[$path_end slack] * 1e12}]
+          set floor $limit
+          if {[dict exists $floors [list $scene $side $pin $kind]]} {
+            set floor [dict get $floors [list $scene $side $pin $kind]]
+          }
+          if {$slack < $floor - 0.01} {
+            lassign [path_instances $path_end] on_path beside
+            lappend timing [list $side [expr {$floor - $slack}] $scene $pin $slack \
+              $on_path $beside [path_cell_delays $path_end]]
+          }
         }
       }
     }
@@ -700,6 +805,13 @@ set channel [open $report_dir/vt_recovery.txt w]
 puts $channel "Vt recovery of $frozen_db"
 puts $channel ""
 puts $channel "Margins: setup $setup_margin ps, hold $hold_margin ps, or the frozen slack where lower"
+puts $channel "Port paths: the margins plus the port guard (ps), or the frozen slack where lower"
+dict for {scene guard} $port_guard {
+  puts $channel [format "  %-9s %5.2f" $scene $guard]
+}
+dict for {mode pin} $reference_pins {
+  puts $channel "  reference register of $mode: [get_full_name $pin]"
+}
 puts $channel "Candidates: [dict size $sta_of] SLVT and LVT cells ([dict get $skipped clock] in the clock network, [dict get $skipped reference] beside the port reference pins and [dict get $skipped synchronizer] in the reset synchronizer left out)"
 puts $channel ""
 puts $channel "Passes (threshold ps, swapped, given back, kept, seconds)"

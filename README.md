@@ -130,13 +130,16 @@ Open:
   the hold stage's ECO route put such a run at about five to six hours on an otherwise idle
   machine.
 - SS setup in `psprx_vt` is +6.6 ps in sign-off, short of the 10 ps aimed at (listed in
-  `signoff/pending`). The worst path runs from the input `m_axis_tready` to
-  `egress.m_axis_tdata[20]_reg/D`. The recovery moved that flop from LVT to RVT (library setup
-  time 31.7 to 41.2 ps at SS) and its data path to slower cells, which took the path from
-  +28.0 to +5.8 ps in a session of one corner, while the recovery's own timing of six scenes
-  still read 10.0 ps. The port's reference register is the same on both databases. A fresh
-  read of the recovered database disagrees with the recovery's timing, updated swap by swap;
-  where they part has not been traced. One attempt (r11).
+  `signoff/pending`), on the path from the input `m_axis_tready` to
+  `egress.m_axis_tdata[20]_reg/D`. The cause is traced (`runs/v06_port_guard.rst`): the port
+  delays count from the register nearest the mean clock arrival of the corners loaded, and the
+  recovery, timing three corners at once, took another register than sign-off's one-corner
+  session, whose late arrival is 3.7 ps earlier; registers within 1 ps of the mean spread 6.5 ps
+  in late arrival. The recovery now keeps port paths at their margin plus that spread (its port
+  guard). Run v06 reran the recovery with the guard on r11's frozen database and read +10.0 ps of
+  SS setup and +10.6 ps of FF hold in sign-off's timing checks, with the same leakage (47.76 µW);
+  the rest of its sign-off has not been run. The guard came after the release commit, so release
+  1.1 keeps +6.6 ps. Two attempts (r11, v06).
 - Detailed routing time. The first pass leaves 15,000 to 16,000 markers, most on M2. Half lie
   on the edges of the router's worker grid and are cleared by its second pass; the rest are pin
   access inside the complex AND-OR gates (AO221x1, OA33x2, AO222x2, OA222x2, AO32x1, OA211x2,
