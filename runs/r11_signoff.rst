@@ -174,3 +174,23 @@ The 10 ps aim for ``psprx_vt`` is therefore missed after one attempt and listed 
 ``make signoff`` from a clean checkout of one commit, which release 1.1 still needs. The own
 bad-input tests of ``make test`` (``vt-mix-test``, ``views-check-test``) ran in CI on
 ``52647b4`` (passed in 23 min 33 s), not in r11.
+
+5 The cookie table's clock lead
+===============================
+
+Traced after r11 in a session on r11's tree database (``5_cts.odb``, SS, the functional SDC,
+placement parasitics, as the tree stage times it). The lead is lost at the tree stage, not in
+routing: the tree stage's own log gives ``header.cookie_table.macro from
+clknet_4_15_0_clk_regs arrival 333.3 ps, 1.5 ps ahead of its registers`` against its 30 ps aim,
+where the four banks get 27.7 to 32.3 ps. The SRAM's clock buffer stands at its pin at
+(21.0, 188.5) µm, in the north-west corner, and must hang on an ungated tree net driven from
+within 120 µm whose arrival plus the buffer's delay meets 304.8 ps (the registers' mean of
+334.8 ps less 30). The stage predicts that delay as 25 ps and corrects it from the last net
+tried. The two ungated nets that arrive early enough, ``clknet_2_2_0_clk_regs`` and
+``clknet_2_3_0_clk_regs`` (246.7 to 246.9 ps at 86 µm), are those of banks 3 and 0, and two SRAMs
+never share a net within a round. The next level's nets drive from 275.5 to 288.9 ps at 44 to
+113 µm, and on the net kept (288.9 ps, 48 µm) wire and buffer take 44.4 ps, not 25. No net
+within reach therefore gives the lead, and the closest seen is kept. On the routed ECO database
+the lead reads 12.5 ps (integration notes, section 5, r11). Not tried: letting the
+cookie table share a bank's net, or a second buffer stage. Hold at the cookie table passes
+sign-off.

@@ -154,7 +154,10 @@ Open:
   9 by the proof (`runs/r02_mutants.rst`).
 - The cookie table's clock pin now leads the registers that drive it by 12.5 ps at SS (38.7 ps
   in release 1.0, about 30 ps planned), read on r11's recovered database for the integration
-  notes. Hold passes sign-off; the cause has not been traced.
+  notes. Hold passes sign-off. The cause is traced to the tree stage (`runs/r11_signoff.rst`,
+  section 5): the only ungated tree nets within reach that arrive early enough are those of two
+  banks, which the stage does not share, and the next level's nets are so far from the cookie
+  table's pin that wire and buffer take 44 ps instead of the 25 ps assumed. Not fixed.
 
 The design is flat, so no flat timing across a hierarchy is needed. The SDC sets no slew limit on
 clock paths (`set_max_transition -clock_path`), so no project script reads clock-path slew;
