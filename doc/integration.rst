@@ -623,7 +623,11 @@ The limits that the integration must allow for are listed in the following table
      - Functional setup at SS is met by 6.6 ps after the recovery (``psprx_vt``, r11's
        sign-off) and by 12.3 ps in the frozen block (``psprx``). After the recovery it is below
        the 10 ps that the psprx block specification (section 6) keeps for the parent's own
-       extraction and flat timing.
+       extraction and flat timing. The worst path runs from the input ``m_axis_tready``. Port
+       delays count from the register nearest the mean clock arrival of the corners loaded,
+       and registers at the same mean differ by up to 6.5 ps in late arrival at SS, so a
+       timing session with other corners loaded than one a session can read the block's port
+       paths that much differently (run v06).
      - open
    * - Hold margin
      - Hold at FF is met by 10.6 ps in both modes after the recovery (``psprx_vt``, r11's
