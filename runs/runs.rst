@@ -266,7 +266,7 @@ report, a review or a failing test.
      - ``h01_hold_margin.rst``
    * - v06
      - ``72c5590`` with the port guard in the Vt recovery, on r11's frozen database
-     - Vt recovery ECO, ``signoff run --only timing`` of ``psprx_vt``
+     - Vt recovery ECO, ``signoff run --only timing`` and the whole sign-off of ``psprx_vt`` (SIGNOFF PASS)
      - 16,076 swaps on r11's cells
      - +10.0 (sign-off, SS, extracted)
      - 0

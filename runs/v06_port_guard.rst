@@ -114,12 +114,31 @@ with the change, ``THREADS`` = 2, beside the release run's detailed routing), th
    * - TT leakage of the standard cells (``eco/vt_leakage.tcl``)
      - 47.80 µW
      - 47.76 µW
+   * - Sign-off of ``psprx_vt``
+     - SIGNOFF PASS, 29 checks (at ``87fe6f9``)
+     - SIGNOFF PASS, 29 checks (record not compared)
    * - Recovery time
      - 1,607 s on 4 threads
      - 3,204 s on 2 threads beside the release run
 
-The guard reaches the 10 ps aim at no cost in leakage. Not run on v06: the rest of the sign-off
-(function, layout, power, drop and mutants), the views and their check. The change came after
+The whole sign-off of ``psprx_vt`` then ran on v06's database as ``make signoff`` runs it
+(``-D build=build/psprx_vt -D frozen=build/psprx -j 6``), with ``--record`` into the experiment's
+own checkout, since its figures differ from those recorded for release 1.1; it took 2,755 s beside
+the release run and CI:
+
+.. code-block:: text
+
+   PASS  frozen       26 of 26 items passed
+   PASS  ir           2 of 2 items passed, 2123 s
+   PASS  drc          3 of 3 items passed, 2751 s
+   PASS  mutants      2 of 2 items passed, 2755 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=54.775 period_ns=0.909 setup_slack_ns=0.010003 hold_slack_ns=0.010633 ...
+   SIGNOFF PASS psprx_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the drop at 0.97329% on VDD and 0.835% on VSS, as in r11. The guard reaches the 10 ps aim at
+no cost in leakage, drop or power. Not run on v06: the views and their check, and the project's
+own checks of ``make signoff``, of which only ``eco/vt_mix.py`` ran (PASS, above). The change came after
 the release 1.1 commit ``72c5590`` and is not in release 1.1, whose ``psprx_vt`` keeps r11's
 +6.6 ps; it needs a full run before a release can claim it. The hold stage of ``psprx``
 (``flow/hold_repair.tcl``) times several corners at once too and has no such guard; its port paths

@@ -136,10 +136,10 @@ Open:
   recovery, timing three corners at once, took another register than sign-off's one-corner
   session, whose late arrival is 3.7 ps earlier; registers within 1 ps of the mean spread 6.5 ps
   in late arrival. The recovery now keeps port paths at their margin plus that spread (its port
-  guard). Run v06 reran the recovery with the guard on r11's frozen database and read +10.0 ps of
-  SS setup and +10.6 ps of FF hold in sign-off's timing checks, with the same leakage (47.76 µW);
-  the rest of its sign-off has not been run. The guard came after the release commit, so release
-  1.1 keeps +6.6 ps. Two attempts (r11, v06).
+  guard). Run v06 reran the recovery with the guard on r11's frozen database and signed it off
+  (SIGNOFF PASS `psprx_vt`, 29 checks, record not compared) at +10.0 ps of SS setup and +10.6 ps
+  of FF hold, with the same leakage (47.76 µW), drop and power; its views were not built. The
+  guard came after the release commit, so release 1.1 keeps +6.6 ps. Two attempts (r11, v06).
 - Detailed routing time. The first pass leaves 15,000 to 16,000 markers, most on M2. Half lie
   on the edges of the router's worker grid and are cleared by its second pass; the rest are pin
   access inside the complex AND-OR gates (AO221x1, OA33x2, AO222x2, OA222x2, AO32x1, OA211x2,
