@@ -128,7 +128,7 @@ the release run and CI:
 
 .. code-block:: text
 
-   PASS  frozen       26 of 26 items passed
+   PASS  frozen       26 of 26 items passed, 398 s
    PASS  ir           2 of 2 items passed, 2123 s
    PASS  drc          3 of 3 items passed, 2751 s
    PASS  mutants      2 of 2 items passed, 2755 s
