@@ -96,6 +96,6 @@ Detailed routing gave the same markers after every pass as r11, so the router re
      - median 11.7, at most 17.6
 
 Passes 0 to 3 ran faster on the lighter machine: 135 min against 161 in r11. Passes 4 to 6 run on
-one thread (as much CPU time as elapsed time; in r11 too), 68 min here against 55 in r11; pass 4
+one thread (as much CPU time as elapsed time; in r11 too), 68 min here against 53 in r11; pass 4
 alone ran 12 minutes longer, with 10 minutes more CPU time, while CI and v06's sign-off shared the
 machine. Pass 7 runs on every thread again. No thread count shortens passes 4 to 6.

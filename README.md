@@ -147,7 +147,7 @@ Open:
   those gates lost 4.2 ps of setup at global route (trial exp3), and cell padding gave no fewer
   markers in a band trial, so neither is in the flow. r11's passes 4 to 7 took 66 min for 18
   markers, and rel11's 86 min. Passes 4 to 6 use one thread (as much CPU time as elapsed time),
-  55 min of r11's 228 and 68 of rel11's 222, and no thread count shortens them. Whether the
+  53 min of r11's 228 and 68 of rel11's 222, and no thread count shortens them. Whether the
   trunks' spacing rule, which stopped the ECO route, holds those workers up has not been
   measured. M6 and M7 stay nearly empty because the global router never
   needs them.
