@@ -99,3 +99,36 @@ Passes 0 to 3 ran faster on the lighter machine: 135 min against 161 in r11. Pas
 one thread (as much CPU time as elapsed time; in r11 too), 68 min here against 53 in r11; pass 4
 alone ran 12 minutes longer, with 10 minutes more CPU time, while CI and v06's sign-off shared the
 machine. Pass 7 runs on every thread again. No thread count shortens passes 4 to 6.
+
+3 Hold stage, ECO, finish
+=========================
+
+The hold stage took 2,286 s (r11: 1,805 s) and printed the same lines as r11's third try, step
+for step: 33 cells swapped to a slower flavour, 5 cells new, moved or resized and 10 nets routed
+again, the trunk rule taken off 346 nets, 517, 77, 14 and 0 markers after the ECO route's passes,
+and after extraction SS setup +12.3 ps and FF hold +8.2 ps in both modes. Its ECO route took
+23 min 2 s (r11: 19 min 16 s) at a median load of 10.6. The ECO took 184 s and the finishing stage
+407 s.
+
+4 Sign-off of ``psprx`` and the own checks
+==========================================
+
+``signoff run signoff/psprx.toml -j 4`` took 3,202 s and printed
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1989 s
+   PASS  gatesim      24 of 24 items passed, 2427 s
+   PASS  drc          3 of 3 items passed, 3183 s
+   PASS  mutants      2 of 2 items passed, 3202 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS psprx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Item by item, its report equals r11's (``signoff run --record`` at ``87fe6f9``) in every check,
+apart from the folders named in the items, the record check (which r11, writing the record, did
+not run) and the RTL simulation's run time: setup +12.281 ps at SS, hold +8.172 ps at FF, drop
+0.97329% and 0.848%, 55.212 mW, 9,042.7 µm², mutants 28 of 30 and 19 of 20, coverage 99.587% and
+99.336%. The own checks printed ``21 passed, 0 failed`` (four-state), ``4 passed, 0 failed``
+(key bound, worst 37 cycles), ``port probe: 12 of 12 runs passed`` and ``config probe: 13 of 13
+runs passed, 120 subkey loads checked``.
