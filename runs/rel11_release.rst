@@ -130,5 +130,8 @@ apart from the folders named in the items, the record check (which r11, writing 
 not run) and the RTL simulation's run time: setup +12.281 ps at SS, hold +8.172 ps at FF, drop
 0.97329% and 0.848%, 55.212 mW, 9,042.7 µm², mutants 28 of 30 and 19 of 20, coverage 99.587% and
 99.336%. The own checks printed ``21 passed, 0 failed`` (four-state), ``4 passed, 0 failed``
-(key bound, worst 37 cycles), ``port probe: 12 of 12 runs passed`` and ``config probe: 13 of 13
-runs passed, 120 subkey loads checked``.
+(key bound, worst 37 cycles), ``port probe: 12 of 12 runs passed``, ``config probe: 13 of 13
+runs passed, 120 subkey loads checked``, the proof (``in_packet`` PASS, its bad case FAIL as it
+must), ``check_floorplan: PASS, 0 failures`` and the scan flush ``10 passed, 0 failed`` (8 chains of
+1,191 flops, 9,528 of 9,528 scan flops on a chain, 43 spare flops apart). The block's part ended
+at 22:47, 6 h 38 min after the start.
