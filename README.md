@@ -29,19 +29,26 @@ buildable from `611562a`.
 
 ## Release 1.1
 
-Release 1.1 keeps the RTL frozen at `a25131e` and changes no function. It changes the power grid,
-adds spare cells, a hold stage after detailed routing and the `shift`-mode timing views, and tests
-for the three surviving mutants. Run r11 built it from a clean clone of `c6ab71f` into an empty
-build folder; its hold stage and everything after it ran at `87fe6f9`, whose scripts for the
-stages up to routing equal those of `c6ab71f`. At `87fe6f9`, `signoff run --record` gave SIGNOFF
-PASS for `psprx` (28 checks) and SIGNOFF PASS (29 checks) for `psprx_vt`, and every own check
-passed (`runs/r11_signoff.rst`). The figures below and the integration notes are r11's. The
-release commit and its run of `make signoff` from a clean checkout are still open (section
-Closed and open). The README's figures come from commit `7b3230f`'s records.
+Release 1.1 is commit `72c5590` on main. It keeps the RTL frozen at `a25131e` and changes no
+function. It changes the power grid, adds spare cells, a hold stage after detailed routing and
+the `shift`-mode timing views, and tests for the three surviving mutants. Run r11 built its
+layout from a clean clone of `c6ab71f`, ran its hold stage and everything after it at `87fe6f9`
+(whose scripts for the stages up to routing equal those of `c6ab71f`), and signed off both levels
+with `signoff run --record` (SIGNOFF PASS `psprx`, 28 checks; SIGNOFF PASS `psprx_vt`, 29 checks;
+every own check passed; `runs/r11_signoff.rst`). The figures below and the integration notes are
+r11's.
+
+A clean checkout of `72c5590` then ran `make signoff` from an empty build (run rel11, `THREADS` = 4,
+`ROUTE_THREADS` = 12, `runs/rel11_release.rst`). It rebuilt the block and signed it off: SIGNOFF
+PASS `psprx`, 29 checks, record 24 of 24, its report equal to r11's item by item, and every own
+check of the block passed. When this commit was made, the run had gone on to the Vt recovery
+ECO. The release run's remaining part is open (section Closed and open). Commits after `72c5590`
+add the Vt recovery's port guard (run v06) and records; they are not in release 1.1. The README's
+figures come from commit `e3ae33b`'s records.
 
 The figures that changed from release 1.0 to 1.1 are listed in the following table.
 
-| Figure | Release 1.0 (rel1 at `611562a`, as f03 and v03) | Release 1.1 candidate (r11 at `87fe6f9`) |
+| Figure | Release 1.0 (rel1 at `611562a`, as f03 and v03) | Release 1.1 (`72c5590`; r11 at `87fe6f9`, `psprx` repeated by rel11) |
 |---|---|---|
 | Worst static drop, `psprx` | VDD 2.40% (16.8 mV), VSS 1.80% | VDD 0.97% (6.81 mV), VSS 0.85% (5.94 mV) |
 | Worst static drop, `psprx_vt` | VDD 2.39% | VDD 0.97% (6.81 mV), VSS 0.84% (5.85 mV) |
@@ -51,7 +58,7 @@ The figures that changed from release 1.0 to 1.1 are listed in the following tab
 | SS setup, `func`, `psprx_vt` (TNS) | +10.0 ps (0) | +6.6 ps (0), short of the 10 ps aimed at (pending) |
 | Cells placed in the final database | 58,978, no spares | 59,636, of which 516 spare cells and 43 spare tie cells (59,077 without) |
 | Standard-cell area | 8,973.1 µm² | 9,042.7 µm² |
-| Detailed routing, 12 threads | 2 h 2 min beside other runs, 14,925 markers after pass 0 | route stage 3 h 47 min 40 s at a load of 12 to 20, 16,276 markers after pass 0; hold stage's ECO route 19 min 16 s at a load of about 12 |
+| Detailed routing, 12 threads | 2 h 2 min beside other runs, 14,925 markers after pass 0 | rel11: route stage 3 h 42 min 4 s at a median load of 11.7, 16,276 markers after pass 0, passes 4 to 6 on one thread; hold stage's ECO route 23 min 2 s (r11: 3 h 47 min 40 s at 12 to 20, and 19 min 16 s) |
 | Power on the workload, `psprx` / `psprx_vt` | 55.1 / 54.7 mW | 55.2 / 54.8 mW |
 | Vt mix of `psprx_vt` (SLVT, LVT, RVT) | 5.3%, 7.3%, 87.4% of 58,975 cells | 5.1%, 7.6%, 87.3% of 59,074 cells (spares left out) |
 | TT leakage of the standard cells, frozen to recovered (estimate, SRAMs left out) | 102.1 to 48.6 µW | 105.4 to 47.8 µW |
@@ -125,10 +132,11 @@ Closed for release 1.1 by run r11 at `87fe6f9` (figures in the table of section 
 
 Open:
 
-- The release commit of 1.1 and its run of `make signoff` from a clean checkout. r11 was built
-  across commits and is not that run. The route stage's detailed routing (3 h 47 min in r11) and
-  the hold stage's ECO route put such a run at about five to six hours on an otherwise idle
-  machine.
+- The end of release 1.1's run of `make signoff` from a clean checkout (rel11). Its block part
+  passed; when this commit was made, the run had gone on to the Vt recovery ECO. The recovery,
+  its sign-off, its mix and the views with their check are still to be seen in that run. The
+  whole run takes about eight hours, a session's length, so it must start at a session's first
+  minute.
 - SS setup in `psprx_vt` is +6.6 ps in sign-off, short of the 10 ps aimed at (listed in
   `signoff/pending`), on the path from the input `m_axis_tready` to
   `egress.m_axis_tdata[20]_reg/D`. The cause is traced (`runs/v06_port_guard.rst`): the port
@@ -201,8 +209,8 @@ netlist, SPEF for each corner and the SDC of each mode. `make views-check` runs
 floorplan rules, scan flush), then the ECO, its
 feed points, its sign-off (`signoff/psprx_vt.toml`), its Vt mix, and the views with their check;
 each fails when it cannot run, and make fails if any did. From an empty build it took 4 h 55 min
-for release 1.0 (rel1, beside other runs); release 1.1 adds the hold stage (30 min in r11), so
-five to six hours are to be expected (`THREADS` = 4, `ROUTE_THREADS` = 12, both pinned since
+for release 1.0 (rel1, beside other runs); release 1.1's run (rel11) needed 6 h 38 min for the
+block's part alone, so about eight hours are to be expected for the whole (`THREADS` = 4, `ROUTE_THREADS` = 12, both pinned since
 results depend on them). `make drop-maps` draws both levels' drop maps from the last sign-off
 runs into `doc/`. A
 trial layout in another folder is judged with `signoff run signoff/psprx.toml -D build=FOLDER`.
