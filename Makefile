@@ -92,9 +92,15 @@ ci: test ci-flow
 # itself so that make -n runs nothing else.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
+# Parallel jobs of the sign-off command in this target. Its results do not
+# depend on them: psprx's report at 8 jobs (r11) and at 4 (rel11) agree item
+# by item. psprx's sign-off took 53 minutes at 4 jobs in rel11 and 28 at 8 in
+# r11.
+SIGNOFF_JOBS ?= 8
+
 signoff: finish
 	@rm -f $(SIGNOFF_FAILED)
-	@signoff run signoff/psprx.toml -j $(THREADS) || touch $(SIGNOFF_FAILED)
+	@signoff run signoff/psprx.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) tests/four_state.py || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) tests/key_bound.py || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) tb/port_probe.py || touch $(SIGNOFF_FAILED)
@@ -104,7 +110,7 @@ signoff: finish
 	@$(PYTHON) tests/scan_flush.py $(BUILD)/6_final.odb || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory eco-vt || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory vt-sources || touch $(SIGNOFF_FAILED)
-	@signoff run signoff/psprx_vt.toml -D build=$(VT_BUILD) -D frozen=$(patsubst %/,%,$(dir $(FROZEN))) -j $(THREADS) \
+	@signoff run signoff/psprx_vt.toml -D build=$(VT_BUILD) -D frozen=$(patsubst %/,%,$(dir $(FROZEN))) -j $(SIGNOFF_JOBS) \
 	  || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) eco/vt_mix.py $(VT_BUILD)/6_final.v --before $(FROZEN_V) || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory views-check || touch $(SIGNOFF_FAILED)

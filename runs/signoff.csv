@@ -37,8 +37,8 @@ psprx_vt,max_delays_ns,5.409
 psprx_vt,mixed_rate_ratio,0.932511
 psprx_vt,payload_block_cycles,5
 psprx_vt,period_ns,0.909
-psprx_vt,power_mw,54.7757
-psprx_vt,setup_slack_ns,0.006611
+psprx_vt,power_mw,54.775
+psprx_vt,setup_slack_ns,0.010003
 psprx_vt,six_short_rate_ratio,0.884926
 psprx_vt,synth_cells,54916
 psprx_vt,timed_endpoints,39788

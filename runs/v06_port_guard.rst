@@ -143,3 +143,13 @@ the release 1.1 commit ``72c5590`` and is not in release 1.1, whose ``psprx_vt``
 +6.6 ps; it needs a full run before a release can claim it. The hold stage of ``psprx``
 (``flow/hold_repair.tcl``) times several corners at once too and has no such guard; its port paths
 are far from the margins in r11.
+
+5 Into the release
+==================
+
+The release run of the first release commit ``72c5590`` (rel11, ``runs/rel11_release.rst``)
+signed off the block but did not reach its end. The release commit is therefore now the commit
+that adds the port guard, and ``runs/signoff.csv`` holds v06's figures for ``psprx_vt``
+(``power_mw`` 54.775, ``setup_slack_ns`` 0.010003, from its ``--record``; every other figure of
+both levels is r11's, which rel11 repeated for ``psprx``). v06's recovery ran at ``THREADS`` = 2
+and the release run's at 4; whether the two recoveries agree is for that run to show.

@@ -29,33 +29,36 @@ buildable from `611562a`.
 
 ## Release 1.1
 
-Release 1.1 is commit `72c5590` on main. It keeps the RTL frozen at `a25131e` and changes no
-function. It changes the power grid, adds spare cells, a hold stage after detailed routing and
-the `shift`-mode timing views, and tests for the three surviving mutants. Run r11 built its
-layout from a clean clone of `c6ab71f`, ran its hold stage and everything after it at `87fe6f9`
-(whose scripts for the stages up to routing equal those of `c6ab71f`), and signed off both levels
-with `signoff run --record` (SIGNOFF PASS `psprx`, 28 checks; SIGNOFF PASS `psprx_vt`, 29 checks;
-every own check passed; `runs/r11_signoff.rst`). The figures below and the integration notes are
-r11's.
+Release 1.1 keeps the RTL frozen at `a25131e` and changes no function. It changes the power grid,
+adds spare cells, a hold stage after detailed routing and the `shift`-mode timing views, and tests
+for the three surviving mutants. Run r11 built its layout from a clean clone of `c6ab71f`, ran its
+hold stage and everything after it at `87fe6f9` (whose scripts for the stages up to routing equal
+those of `c6ab71f`), and signed off both levels with `signoff run --record` (SIGNOFF PASS
+`psprx`, 28 checks; SIGNOFF PASS `psprx_vt`, 29 checks; every own check passed;
+`runs/r11_signoff.rst`). The figures below and the integration notes are r11's, except where v06
+is named.
 
-A clean checkout of `72c5590` then ran `make signoff` from an empty build (run rel11, `THREADS` = 4,
-`ROUTE_THREADS` = 12, `runs/rel11_release.rst`). It rebuilt the block and signed it off: SIGNOFF
-PASS `psprx`, 29 checks, record 24 of 24, its report equal to r11's item by item, and every own
-check of the block passed. When this commit was made, the run had gone on to the Vt recovery
-ECO. The release run's remaining part is open (section Closed and open). Commits after `72c5590`
-add the Vt recovery's port guard (run v06) and records; they are not in release 1.1. The README's
-figures come from commit `e3ae33b`'s records.
+A clean checkout of `72c5590`, the first release commit, then ran `make signoff` from an empty
+build (run rel11, `THREADS` = 4, `ROUTE_THREADS` = 12, `runs/rel11_release.rst`). It rebuilt the
+block and signed it off: SIGNOFF PASS `psprx`, 29 checks, record 24 of 24, its report equal to
+r11's item by item, and every own check of the block passed. The block's part alone took 6 h
+38 min; the run had reached the Vt recovery's sign-off when it was last read, and its end is not
+recorded. The release commit is now the commit that adds to `72c5590` the Vt recovery's port
+guard (run v06, which met the 10 ps setup aim of `psprx_vt` in a whole sign-off), v06's figures
+for `psprx_vt` in `runs/signoff.csv`, and 8 jobs for the sign-off command in `make signoff`; its
+clean-checkout run of `make signoff` is open (section Closed and open). The README's figures come
+from the records of the commit that carries this paragraph.
 
 The figures that changed from release 1.0 to 1.1 are listed in the following table.
 
-| Figure | Release 1.0 (rel1 at `611562a`, as f03 and v03) | Release 1.1 (`72c5590`; r11 at `87fe6f9`, `psprx` repeated by rel11) |
+| Figure | Release 1.0 (rel1 at `611562a`, as f03 and v03) | Release 1.1 (r11 at `87fe6f9`; `psprx` repeated by rel11 at `72c5590`; v06 where named) |
 |---|---|---|
 | Worst static drop, `psprx` | VDD 2.40% (16.8 mV), VSS 1.80% | VDD 0.97% (6.81 mV), VSS 0.85% (5.94 mV) |
 | Worst static drop, `psprx_vt` | VDD 2.39% | VDD 0.97% (6.81 mV), VSS 0.84% (5.85 mV) |
 | FF hold, both modes, `psprx` | +0.4 ps | +8.2 ps |
 | FF hold, both modes, `psprx_vt` | +3.8 ps | +10.6 ps |
 | SS setup, `func`, `psprx` (TNS) | +12.7 ps (0) | +12.3 ps (0) |
-| SS setup, `func`, `psprx_vt` (TNS) | +10.0 ps (0) | +6.6 ps (0), short of the 10 ps aimed at (pending) |
+| SS setup, `func`, `psprx_vt` (TNS) | +10.0 ps (0) | +6.6 ps (0) in r11, short of the 10 ps aimed at (pending); +10.0 ps (0) in v06 with the port guard |
 | Cells placed in the final database | 58,978, no spares | 59,636, of which 516 spare cells and 43 spare tie cells (59,077 without) |
 | Standard-cell area | 8,973.1 µm² | 9,042.7 µm² |
 | Detailed routing, 12 threads | 2 h 2 min beside other runs, 14,925 markers after pass 0 | rel11: route stage 3 h 42 min 4 s at a median load of 11.7, 16,276 markers after pass 0, passes 4 to 6 on one thread; hold stage's ECO route 23 min 2 s (r11: 3 h 47 min 40 s at 12 to 20, and 19 min 16 s) |
@@ -132,11 +135,10 @@ Closed for release 1.1 by run r11 at `87fe6f9` (figures in the table of section 
 
 Open:
 
-- The end of release 1.1's run of `make signoff` from a clean checkout (rel11). Its block part
-  passed; when this commit was made, the run had gone on to the Vt recovery ECO. The recovery,
-  its sign-off, its mix and the views with their check are still to be seen in that run. The
-  whole run takes about eight hours, a session's length, so it must start at a session's first
-  minute.
+- Release 1.1's clean-checkout run of `make signoff` at the release commit. The run of the first
+  release commit `72c5590` (rel11) signed off the block and passed every own check of the block,
+  but its end is not recorded. The whole run takes about eight hours at 4 sign-off jobs, so it
+  now runs them at 8.
 - SS setup in `psprx_vt` is +6.6 ps in sign-off, short of the 10 ps aimed at (listed in
   `signoff/pending`), on the path from the input `m_axis_tready` to
   `egress.m_axis_tdata[20]_reg/D`. The cause is traced (`runs/v06_port_guard.rst`): the port
@@ -147,7 +149,8 @@ Open:
   guard). Run v06 reran the recovery with the guard on r11's frozen database and signed it off
   (SIGNOFF PASS `psprx_vt`, 29 checks, record not compared) at +10.0 ps of SS setup and +10.6 ps
   of FF hold, with the same leakage (47.76 µW), drop and power; its views were not built. The
-  guard came after the release commit, so release 1.1 keeps +6.6 ps. Two attempts (r11, v06).
+  guard came after the first release commit `72c5590` and is in the present one, whose release
+  run is open. Two attempts (r11, v06).
 - Detailed routing time. The first pass leaves 15,000 to 16,000 markers, most on M2. Half lie
   on the edges of the router's worker grid and are cleared by its second pass; the rest are pin
   access inside the complex AND-OR gates (AO221x1, OA33x2, AO222x2, OA222x2, AO32x1, OA211x2,
@@ -209,8 +212,8 @@ netlist, SPEF for each corner and the SDC of each mode. `make views-check` runs
 floorplan rules, scan flush), then the ECO, its
 feed points, its sign-off (`signoff/psprx_vt.toml`), its Vt mix, and the views with their check;
 each fails when it cannot run, and make fails if any did. From an empty build it took 4 h 55 min
-for release 1.0 (rel1, beside other runs); release 1.1's run (rel11) needed 6 h 38 min for the
-block's part alone, so about eight hours are to be expected for the whole (`THREADS` = 4, `ROUTE_THREADS` = 12, both pinned since
+for release 1.0 (rel1, beside other runs); for release 1.1, run rel11 at `72c5590` needed 6 h 38 min
+for the block's part alone, with 4 sign-off jobs where the target now runs 8 (`THREADS` = 4, `ROUTE_THREADS` = 12, both pinned since
 results depend on them). `make drop-maps` draws both levels' drop maps from the last sign-off
 runs into `doc/`. A
 trial layout in another folder is judged with `signoff run signoff/psprx.toml -D build=FOLDER`.
