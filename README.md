@@ -106,7 +106,7 @@ where r11 did not measure it again. Runs are listed in `runs/runs.rst`, with rec
 | Vt mix by cell count | SLVT at most 28%, RVT at least 33% | SLVT 5.1%, LVT 7.6%, RVT 87.3% of 59,074 cells, spare cells left out (frozen: 11.3%, 25.0%, 63.7%) | r11, `87fe6f9`, `eco/vt_mix.py` |
 | TT leakage, standard cells (estimate, SRAMs left out) | recovered | 105.4 µW frozen, 47.8 µW after recovery | r11, `make vt-leakage` at `87fe6f9` |
 | Frozen database | no cell added, removed or moved, no net rerouted | `frozen` passes, 26 of 26 items | r11 at `87fe6f9` |
-| Setup at SS, hold at FF, both modes | met; 10 ps of setup and 5 ps of hold aimed at | setup +6.6 ps, TNS 0 (TT +102.1, FF +140.5), on an input port path; hold +10.6 ps at FF (TT +17.4, SS +23.9) | r11 at `87fe6f9` |
+| Setup at SS, hold at FF, both modes | met; 10 ps of setup and 5 ps of hold aimed at | setup +6.6 ps, TNS 0 (TT +102.1, FF +140.5), on an input port path; hold +10.6 ps at FF (TT +17.4, SS +23.9). With the port guard: setup +10.0 ps, TNS 0 (TT +100.1, FF +134.0), hold +10.6 ps | r11 at `87fe6f9`; v06 at `e4163b8` |
 | Static IR drop | 3% per rail; 2% the block's own share | 0.97% on VDD, 0.84% on VSS | r11 at `87fe6f9` |
 | Power on the workload | | 54.8 mW | r11 at `87fe6f9` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r11 at `87fe6f9`; release 1.0: rel1 at `611562a` |
