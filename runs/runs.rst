@@ -276,3 +276,16 @@ report, a review or a failing test.
      - not counted
      - not counted
      - ``v06_port_guard.rst``
+   * - rel11
+     - ``72c5590``, clean clone, empty build, ``make signoff``
+     - the block from RTL to sign-off and its own checks (SIGNOFF PASS, record 24 of 24); the Vt
+       part not recorded
+     - as r11
+     - +12.3 (extracted, as r11)
+     - 0
+     - +8.2 (FF, as r11)
+     - 0
+     - 16,276 after pass 0, 0 after pass 7, as r11
+     - not counted
+     - not counted
+     - ``rel11_release.rst``
