@@ -135,3 +135,19 @@ runs passed, 120 subkey loads checked``, the proof (``in_packet`` PASS, its bad 
 must), ``check_floorplan: PASS, 0 failures`` and the scan flush ``10 passed, 0 failed`` (8 chains of
 1,191 flops, 9,528 of 9,528 scan flops on a chain, 43 spare flops apart). The block's part ended
 at 22:47, 6 h 38 min after the start.
+
+5 Vt recovery
+=============
+
+The Vt recovery of ``72c5590`` (without the port guard) took 1,534 s and printed every line of
+r11's recovery again apart from run times; its list of 16,040 swaps equals r11's
+(``vt_swaps.txt``), and ``vt-sources`` passed:
+
+.. code-block:: text
+
+   vt: mix 59590 cells:  SLVT   3036 (  5.1%)  LVT   4463 (  7.5%)  RVT  52091 ( 87.4%)
+   vt: TT leakage of the standard cells 105.52 uW to 47.90 uW (estimate, SRAMs left out)
+   vt-sources: PASS, signoff/psprx_vt.toml lists the feed points of build/psprx_vt/6_final.odb
+
+The recovery's sign-off, the Vt mix check and the views with their check came after it; the
+session that ran rel11 ended during the recovery's sign-off, so none of them is recorded here.
