@@ -43,11 +43,12 @@ build (run rel11, `THREADS` = 4, `ROUTE_THREADS` = 12, `runs/rel11_release.rst`)
 block and signed it off: SIGNOFF PASS `psprx`, 29 checks, record 24 of 24, its report equal to
 r11's item by item, and every own check of the block passed. The block's part alone took 6 h
 38 min; the run had reached the Vt recovery's sign-off when it was last read, and its end is not
-recorded. The release commit is now the commit that adds to `72c5590` the Vt recovery's port
+recorded. The release commit is now `70e1411`, which adds to `72c5590` the Vt recovery's port
 guard (run v06, which met the 10 ps setup aim of `psprx_vt` in a whole sign-off), v06's figures
-for `psprx_vt` in `runs/signoff.csv`, and 8 jobs for the sign-off command in `make signoff`; its
-clean-checkout run of `make signoff` is open (section Closed and open). The README's figures come
-from the records of the commit that carries this paragraph.
+for `psprx_vt` in `runs/signoff.csv`, and 8 jobs for the sign-off command in `make signoff`;
+later commits change only documents and records. Its clean-checkout run of `make signoff` is open
+(section Closed and open). The README's figures come from the records of the commit that carries
+this paragraph.
 
 The figures that changed from release 1.0 to 1.1 are listed in the following table.
 
