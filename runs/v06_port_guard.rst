@@ -152,4 +152,6 @@ signed off the block but did not reach its end. The release commit is therefore 
 that adds the port guard, and ``runs/signoff.csv`` holds v06's figures for ``psprx_vt``
 (``power_mw`` 54.775, ``setup_slack_ns`` 0.010003, from its ``--record``; every other figure of
 both levels is r11's, which rel11 repeated for ``psprx``). v06's recovery ran at ``THREADS`` = 2
-and the release run's at 4; whether the two recoveries agree is for that run to show.
+and the release run's runs at 4. The same recovery run again at ``THREADS`` = 4 on the same frozen
+database printed the same pass, round, timing and mix lines and wrote the same 16,076 swaps
+(``vt_swaps.txt`` equal), so the thread count does not change the recovery.
