@@ -83,13 +83,15 @@ ci: test ci-flow
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The whole level from RTL to GDS, the sign-off command and the project's own
-# checks on the final layout, then the Vt recovery ECO on that layout, its
-# sign-off and its mix, and the hand-off views with their check. It takes
-# hours and runs outside CI. Every check runs even when an earlier one fails,
-# and the target fails if any did. Each failure is marked in a file, since
-# each line runs in a shell of its own, and each sub-make has a line to
-# itself so that make -n runs nothing else.
+# The whole level from RTL to GDS, then two branches side by side: the
+# sign-off command and the project's own checks on the final layout
+# (signoff-block), and the Vt recovery ECO on that layout, its sign-off, its
+# mix and the hand-off views with their check (signoff-vt). The recovery reads
+# only the frozen database, so neither branch reads what the other writes.
+# It takes hours and runs outside CI. Every check runs even when an earlier
+# one fails, and the target fails if any did. Each failure is marked in a
+# file, since each line runs in a shell of its own, and each sub-make has a
+# line to itself so that make -n runs nothing else.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
 # Parallel jobs of the sign-off command in this target. Its results do not
@@ -98,8 +100,14 @@ SIGNOFF_FAILED := $(BUILD)/signoff.failed
 # r11.
 SIGNOFF_JOBS ?= 8
 
+.PHONY: signoff-block signoff-vt
+
 signoff: finish
 	@rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -j 2 signoff-block signoff-vt || touch $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: at least one check failed"; exit 1; fi
+
+signoff-block:
 	@signoff run signoff/psprx.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) tests/four_state.py || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) tests/key_bound.py || touch $(SIGNOFF_FAILED)
@@ -108,13 +116,14 @@ signoff: finish
 	@$(MAKE) --no-print-directory formal formal-bad || touch $(SIGNOFF_FAILED)
 	@openroad -python -exit flow/check_floorplan.py $(BUILD)/6_final.odb || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) tests/scan_flush.py $(BUILD)/6_final.odb || touch $(SIGNOFF_FAILED)
+
+signoff-vt:
 	@$(MAKE) --no-print-directory eco-vt || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory vt-sources || touch $(SIGNOFF_FAILED)
 	@signoff run signoff/psprx_vt.toml -D build=$(VT_BUILD) -D frozen=$(patsubst %/,%,$(dir $(FROZEN))) -j $(SIGNOFF_JOBS) \
 	  || touch $(SIGNOFF_FAILED)
 	@$(PYTHON) eco/vt_mix.py $(VT_BUILD)/6_final.v --before $(FROZEN_V) || touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory views-check || touch $(SIGNOFF_FAILED)
-	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: at least one check failed"; exit 1; fi
 
 # Drop maps of the last sign-off runs of both levels (build/signoff/NAME/ir),
 # written to doc/ beside the layout picture.
