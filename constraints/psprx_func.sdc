@@ -21,10 +21,15 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have a typical Liberty view only, so their delays are
-# derated by 10 percent to cover the slow and fast corners.
+# The SRAM macros have a typical Liberty view only, so at every corner their
+# delays and their setup and hold times are derated by 10 percent: the
+# clock-to-output by -cell_delay, the 50 ps setup and hold of every input by
+# -cell_check. OpenSTA derates a setup time by the late factor and a hold
+# time by the early one, so both are 1.10 and either check grows to 55 ps.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
 # ----------------------------------------------------------------------------
 # Mode

@@ -874,6 +874,7 @@ utl::redirectFileEnd
 # ----------------------------------------------------------------------------
 # The fill of the frozen database stays as it is. Flavours may abut, since
 # the kit's implant layers have no width or spacing rule between them.
+join_supplies vt
 write_db  $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 

@@ -42,6 +42,8 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
   read_liberty $lib_dir/$macro.lib
 }
 
+source flow/supplies.tcl
+
 # ----------------------------------------------------------------------------
 # Design loading
 # ----------------------------------------------------------------------------

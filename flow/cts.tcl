@@ -675,6 +675,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 utl::redirectFileEnd
 
-global_connect
+join_supplies cts
 write_db $build_dir/5_cts.odb
 report_runtime "cts stage"

@@ -77,32 +77,7 @@ filler_placement $fillers
 check_placement -verbose
 
 # Fill and every cell that the tree and repair added join the supplies.
-# global_connect leaves out dont_touch cells, which the spare gates and
-# their tie cells are (ODB-0383 on each), so each of those is freed for
-# the connection and marked again after it.
-set freed {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend freed $inst
-  }
-}
-global_connect
-foreach inst $freed {
-  $inst setDoNotTouch 1
-}
-set unsupplied 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr unsupplied
-    }
-  }
-}
-if {$unsupplied} {
-  error "finish: $unsupplied supply pins are on no supply net"
-}
-puts "finish: [llength $freed] dont_touch cells joined to the supplies"
+join_supplies finish
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

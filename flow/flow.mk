@@ -7,7 +7,7 @@ export BUILD THREADS
 
 LOGS      := $(BUILD)/logs
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-COMMON    := flow/common.tcl constraints/psprx_func.sdc
+COMMON    := flow/common.tcl flow/supplies.tcl constraints/psprx_func.sdc
 
 # Each stage writes its log and its run time (wall seconds, peak memory),
 # and shows the end of the log if it fails.

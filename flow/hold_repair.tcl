@@ -424,6 +424,7 @@ foreach inst [$block getInsts] {
 close $channel
 
 if {$routed} {
+  join_supplies hold
   write_db $build_dir/6_hold.odb
 } else {
   child_session [string map [list @odb@ $build_dir/6_route.odb @swaps@ $swap_file @out@ $build_dir/6_hold.odb] {
@@ -442,6 +443,8 @@ if {$routed} {
       $inst swapMaster [[ord::get_db] findMaster $master]
     }
     close $channel
+    source flow/supplies.tcl
+    join_supplies hold
     write_db @out@
   }]
 }

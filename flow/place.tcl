@@ -144,5 +144,9 @@ if {[string length [string trim $setup_faults]]} {
   error "place: check_setup reports unconstrained or faulty timing"
 }
 
+# The spares, their tie cells, the port buffers and the repair buffers join
+# the supplies, and the stage stops on any supply pin left off its net.
+join_supplies place
+
 write_db $build_dir/4_place.odb
 report_runtime "place stage"

@@ -116,6 +116,7 @@ write_guides $build_dir/route.guide
 # A trial of placement or tree changes stops here and is judged on the
 # global routes, before two hours of detailed routing.
 if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
+  join_supplies route
   write_db $build_dir/6_groute.odb
   report_runtime "route stage, global only"
   exit
@@ -149,5 +150,6 @@ puts "route: $markers DRC markers left after detailed routing"
 estimate_parasitics -global_routing
 report_slacks "detailed route"
 
+join_supplies route
 write_db $build_dir/6_route.odb
 report_runtime "route stage"
