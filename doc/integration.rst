@@ -376,7 +376,9 @@ wiring, to the pin. Every input is driven in the block's own sign-off by a
      - no hold check
 
 ``s_axis_tready`` and every egress output come straight from registers near their edge, and
-every ingress input is registered next to its pin.
+every ingress input is registered next to its pin. ``s_axis_tvalid``, ``s_axis_tlast`` and
+``s_axis_tuser[8]`` also feed the ready logic in the same cycle, and the block's sign-off times
+these paths with the same 410 ps input delay.
 
 7 Reset
 =======

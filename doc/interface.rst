@@ -100,8 +100,8 @@ on the south edge.
      - Scan chain outputs
 
 Both streams follow AXI4-Stream. A beat transfers at a rising edge of ``clk`` where ``tvalid``
-and ``tready`` are both 1. ``tkeep`` must be all ones on every beat but the last, and
-contiguous from byte 0 on the last. Once ``m_axis_tvalid`` is 1, it and every other egress
+and ``tready`` are both 1. ``tkeep`` must be all ones on every beat but the last, and nonzero
+and contiguous from byte 0 on the last. Once ``m_axis_tvalid`` is 1, it and every other egress
 output hold their values until the beat transfers.
 
 3 Data packets
@@ -171,8 +171,8 @@ reasons apply, the first in the following table is counted.
    * - 0
      - malformed
      - V flag 0, version not 0, CO < 2, L < 32+4CO, L > 4096, L = 40, a beat other than the last
-       with a partial ``tkeep``, or a last beat whose ``tkeep`` is not contiguous from byte 0; a
-       configuration packet with an unknown opcode, a wrong length or such a ``tkeep``
+       with a partial ``tkeep``, or a last beat whose ``tkeep`` is zero or not contiguous from
+       byte 0; a configuration packet with an unknown opcode, a wrong length or such a ``tkeep``
    * - 1
      - key
      - The master key of the SPI's epoch has not been written since reset
@@ -226,8 +226,8 @@ not clear the counters.
 
 A configuration packet is applied only when every earlier packet has left or been dropped, and
 before any later packet is accepted. The engine may take the first beat of a configuration
-packet and then hold ``s_axis_tready`` low until it is empty. This fixes the outcome wherever
-requests meet on one resource, as listed in the following table.
+packet and then hold ``s_axis_tready`` low until the packets ahead of it are gone. This fixes the
+outcome wherever requests meet on one resource, as listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +271,9 @@ stream. Both streams take ``rst_n`` as their ARESETn, so a packet cut by reset i
 sides. Reset frees every packet slot and every bank, and clears both master key epochs, all 256
 cookie entries and the drop counters. Counting the first rising edge at which ``rst_n`` is
 sampled high as edge 1, ``s_axis_tready`` is 1 after edge 3, so the first ingress beat can
-transfer at edge 4.
+transfer at edge 4. From then on, ``s_axis_tready`` is 1 whenever the engine is empty, without
+waiting for ``s_axis_tvalid``. The engine is empty from the edge after the last packet taken has
+left, been dropped or, for a configuration packet, been applied.
 
 7 Rates
 =======
@@ -288,7 +290,8 @@ block bound.
    * - Traffic
      - Bound
      - Bench figure
-   * - Back-to-back packets of one size, CO = 2, 15 to 254 ciphertext blocks, or CO = 7
+   * - Back-to-back packets of one size, CO = 2 or 7, from 15 ciphertext blocks up to 4,096
+       bytes
      - 10 cycles per egress payload block
      - ``block_cycles``
    * - Back-to-back 41-byte packets

@@ -257,13 +257,14 @@ min(``ROUND_UNITS``, 2) cycles a keystream block, the decrypt rate holds while
    4 (A + C + 1) + R ≤ N E
 
 with A the AAD blocks, C the ciphertext blocks, E the egress payload blocks and R ≤ 3 the cycles
-that the hash pass needs to restart. With CO = 2 this holds from 3 ciphertext blocks up at one
-round unit, and from 15 at two. Shorter packets are bound by the packet rate instead.
+that the hash pass needs to restart. With CO = 2 the decrypt rate holds from 4 ciphertext blocks
+up at one round unit, and from 15 at two. Shorter packets are bound instead by the key unit's 38
+cycles a packet at one round unit, and by the hash pass or the key unit at two.
 
-The packet rate is bound by the key unit, which takes a new packet every 37 cycles or so, against
-the 72 cycles of the target. Placement adds cycles in the header that this hides. A longer
-packet's beat 4 comes at least five cycles after beat 3, and a short packet is handed to the
-buffer four cycles later than it would be if its words were written from the stream.
+The key unit also bounds the packet rate, well inside the 72 cycles of the target. Placement adds
+cycles in the header that this hides. A longer packet's beat 4 comes at least five cycles after
+beat 3, and a short packet is handed to the buffer four cycles later than it would be if its
+words were written from the stream.
 
 3.8 Rates with mixed sizes
 --------------------------
@@ -395,9 +396,11 @@ Each register-to-register path has 909 ps less 27 ps of uncertainty, clock-to-Q,
 multiplexer and 5% OCV, which leaves about 700 ps of logic and wire at SS. An AES round with its
 S-box, MixColumns, AddRoundKey and input multiplexer, and the GHASH loop, take about 20 gate
 levels, so they close only in LVT or faster cells. Ingress inputs arrive 410 ps after the clock,
-so each is registered next to its pin. Egress outputs are due 455 ps before the next edge, so
-every egress output comes straight from a register near the south edge. Port budgets count from
-the mean clock arrival at the registers.
+so each is registered next to its pin. ``s_axis_tvalid``, ``s_axis_tlast`` and
+``s_axis_tuser[8]`` also feed the ready logic, which sets the ``s_axis_tready`` register and the
+packet state in the same cycle. Sign-off times these paths with the same 410 ps input delay.
+Egress outputs are due 455 ps before the next edge, so every egress output comes straight from a
+register near the south edge. Port budgets count from the mean clock arrival at the registers.
 
 Hold must be met at FF with at least 5 ps of slack on the block's extracted parasitics, in both
 modes and at both levels. Flat timing of a parent with a block's netlist and SPEF has read the
