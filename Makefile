@@ -7,7 +7,7 @@ BUILD   ?= build/psprx
 THREADS ?= 4
 export THREADS
 
-.PHONY: drop-maps all test model-test bench key-bound four-state port-probe config-probe scan-flush cases ci ci-flow early check-floorplan check-floorplan-test signoff clean
+.PHONY: drop-maps all test model-test bench key-bound four-state port-probe config-probe scan-flush cases ci ci-flow early check-floorplan check-floorplan-test check-supplies check-supplies-test signoff clean
 
 all: place
 
@@ -76,7 +76,30 @@ check-floorplan-test: $(BUILD)/4_place.odb
 	done; \
 	[ $$status -eq 0 ] || cat $(BUILD)/bad_floorplan.txt; exit $$status
 
-ci-flow: place early check-floorplan check-floorplan-test scan-flush
+check-supplies: $(BUILD)/4_place.odb
+	SUPPLY_DB=$(BUILD)/4_place.odb openroad -exit -no_init flow/check_supplies.tcl
+
+# The supply check must fail on a placed database with a spare gate's VDD pin
+# on no net and on one with a logic cell's VSS pin on VDD.
+SUPPLY_FAULTS := open:VDD.*is.on.no.net wrong:VSS.*is.on.VDD,.not.VSS
+
+check-supplies-test: $(BUILD)/4_place.odb
+	@openroad -exit -no_init tests/cases/bad_supply/break_supply.tcl > $(BUILD)/bad_supply.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/bad_supply.log; echo "check-supplies-test: FAIL, the bad databases were not written"; exit 1; }
+	@status=0; \
+	for case in $(SUPPLY_FAULTS); do \
+	  name=$${case%%:*}; finding=$${case#*:}; \
+	  SUPPLY_DB=$(BUILD)/bad_supply/$$name.odb openroad -exit -no_init flow/check_supplies.tcl > $(BUILD)/bad_supply/$$name.txt 2>&1; \
+	  result=$$?; \
+	  if [ $$result -eq 1 ] && grep -q "$$finding" $(BUILD)/bad_supply/$$name.txt && grep -q "^check_supplies: FAIL" $(BUILD)/bad_supply/$$name.txt; then \
+	    echo "check-supplies-test: PASS, $$name fails"; \
+	  else \
+	    echo "check-supplies-test: FAIL, $$name gave exit status $$result"; cat $(BUILD)/bad_supply/$$name.txt; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+ci-flow: place early check-floorplan check-floorplan-test check-supplies check-supplies-test scan-flush
 
 ci: test ci-flow
 

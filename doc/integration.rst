@@ -375,8 +375,9 @@ wiring, to the pin. Every input is driven in the block's own sign-off by a
      - 909 / 4,500 from the pin to the synchronizer
      - no hold check
 
-``s_axis_tready`` and every egress output come straight from registers near their edge, and
-every ingress input is registered next to its pin. ``s_axis_tvalid``, ``s_axis_tlast`` and
+``s_axis_tready`` and every egress output come from registers near their edge, with only an AND
+with the reset synchronizer's output after the ``s_axis_tready`` and ``m_axis_tvalid`` registers,
+and every ingress input is registered next to its pin. ``s_axis_tvalid``, ``s_axis_tlast`` and
 ``s_axis_tuser[8]`` also feed the ready logic in the same cycle, and the block's sign-off times
 these paths with the same 410 ps input delay.
 
@@ -553,7 +554,8 @@ output has its clock-to-output arc, that every stream input has its setup and ho
 functional models and every ``scan_in`` bit and ``scan_en`` theirs in the shift models, and that
 those delays fall from SS to TT to FF in each mode. On the views of r11 it passed with 339
 signal bits and 30,554.796 µm². The SRAMs have a typical view only, which the constraints
-derate by 10% at every corner, so every figure that rests on them is an estimate.
+derate by 10% at every corner, delays and setup and hold times alike, so every figure that rests
+on them is an estimate.
 
 10 Spare cells
 ==============

@@ -260,7 +260,9 @@ outcome wherever requests meet on one resource, as listed in the following table
    * - Egress back-pressure
      - ``m_axis_tready`` low stops the egress. Packets wait in their slots, up to eight while
        short ones share banks and up to four longer ones, and once the slots or the banks are
-       full ``s_axis_tready`` stays low. Nothing is lost or reordered
+       full ``s_axis_tready`` stays low. A packet whose data has all moved on into the decrypt
+       pass and the egress unit frees its slot and bank, so up to four egress beats of packets
+       that have left their slots also wait there. Nothing is lost or reordered
 
 6 Reset
 =======

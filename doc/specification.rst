@@ -167,7 +167,7 @@ Two entries are enough because the hash pass takes one packet at a time. One ent
 packet being hashed, and the other lets the packet behind it be written and keyed meanwhile. A
 third entry would only let one more packet be written earlier, and the hash pass would still
 take it after the two ahead. At the packet rate an entry is held for about 60 cycles (37 for the
-key and about 20 for the hash pass of a 41-byte packet) while packets start every 37 cycles.
+key and about 20 for the hash pass of a 41-byte packet) while packets start every 38 cycles.
 Behind a 4,096-byte packet an entry is held for about 1,300 cycles while that packet is written
 and hashed, and the short packets behind it wait for the entry, but they are written and hashed
 long before the decrypt pass ahead of them ends.
@@ -308,7 +308,9 @@ egress payload block. The bound is that of the block and packet rates together.
 ==========
 
 All five SRAMs are the ASAP7 platform's FakeRAM views, each behind a wrapper. Their Liberty is
-typical only, so timing derates them by 10% and every figure that rests on them is an estimate.
+typical only, so timing derates them by 10% at every corner and in both modes, and every figure
+that rests on them is an estimate. The derate covers the clock-to-output delay and the setup and
+hold times of every input, which the view gives as 50 ps and timing takes as 55 ps.
 
 .. list-table::
    :header-rows: 1
@@ -619,9 +621,10 @@ the rows then lies within one diagonal of the grid (36.8 µm) of a group, and 43
 tied low through its group's tie cell, except the flop's clock, which is on ``clk`` so that the
 tree builder gives it a leaf. Outputs are left open. Every spare but the flop is ``dont_touch``,
 so that no repair step resizes or removes it, and the flop is left free, since a ``dont_touch``
-flop stops the tree builder. The power connection skips ``dont_touch`` cells, so the finishing
-stage frees the spares and tie cells for it and marks them again; until then their supply pins
-lie on the rails but on no net.
+flop stops the tree builder. The power connection skips ``dont_touch`` cells, so the spares and
+tie cells are freed for it and marked again. Every stage that writes a database, from placement
+on, joins every cell to the supplies in this way and stops if any supply pin is on no net or on
+the wrong one (``flow/supplies.tcl``).
 
 Spare cells are counted apart from the logic in every cell figure. The Vt mix leaves them out,
 since they carry no logic until a fix uses them and all are RVT. The floorplan check
