@@ -25,9 +25,11 @@ $victim setDoNotTouch 1
 puts "break_supply: [$victim getName]/VDD left on no net"
 write_db $bad_dir/open.odb
 
+$victim setDoNotTouch 0
+[$victim findITerm VDD] connect [$block findNet VDD]
+$victim setDoNotTouch 1
+
 # A logic cell's VSS pin on VDD
-read_db $build_dir/4_place.odb
-set block [ord::get_db_block]
 set victim NULL
 foreach inst [$block getInsts] {
   if {![$inst isDoNotTouch] && [[$inst getMaster] getType] eq "CORE" && [$inst findITerm VSS] ne "NULL"} {
