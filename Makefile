@@ -7,7 +7,7 @@ BUILD   ?= build/psprx
 THREADS ?= 4
 export THREADS
 
-.PHONY: drop-maps all test model-test bench key-bound four-state port-probe config-probe scan-flush cases ci ci-flow early check-floorplan check-floorplan-test check-supplies check-supplies-test signoff clean
+.PHONY: drop-maps all test model-test bench key-bound four-state port-probe bank-port-test config-probe scan-flush cases ci ci-flow early check-floorplan check-floorplan-test check-supplies check-supplies-test signoff clean
 
 all: place
 
@@ -32,6 +32,9 @@ four-state:
 port-probe:
 	$(PYTHON) tb/port_probe.py
 
+bank-port-test:
+	$(PYTHON) tests/bank_port.py
+
 config-probe:
 	$(PYTHON) tb/config_probe.py
 
@@ -40,7 +43,7 @@ include formal/formal.mk
 scan-flush: $(BUILD)/4_place.odb
 	$(PYTHON) tests/scan_flush.py $(BUILD)/4_place.odb
 
-test: model-test bench key-bound four-state port-probe config-probe vt-mix-test views-check-test
+test: model-test bench key-bound four-state port-probe bank-port-test config-probe vt-mix-test views-check-test
 
 # ----------------------------------------------------------------------------
 # Implementation stages

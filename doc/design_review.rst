@@ -122,9 +122,12 @@ The findings, their severity and their disposition are listed in the following t
        and the decrypt pass sent the hash pass's word XORed with keystream.
      - high
      - The bank port grants the header write, then the decrypt read, then the hash read, and a
-       refused read is held at issue in its own pass. An assertion checks at most one granted
-       access a bank a cycle.
-     - ``shared`` (45 three-way meetings), ``tb/port_probe.py``, assertion ``one_access``
+       refused read is held at issue in its own pass. Assertions hold each macro's address,
+       ``ce_in`` and ``we_in`` to the grants, and each pass's loads to its own grants two cycles
+       earlier and to the words that the macro returned for them.
+     - ``shared`` (45 three-way meetings), ``tb/port_probe.py``, the bank port assertions
+       (specification, section 3.5), ``tests/bank_port.py`` (each assertion fails on E1's fault
+       or a part of it)
    * - E2
      - Four more full contexts add about 2,700 scan flip-flops and 2,300 other cells, 52.1% of
        the frozen L, and the floorplan script would have grown the die to about 201 µm.

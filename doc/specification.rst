@@ -216,8 +216,7 @@ so both passes absorb the wait.
 
 The requests and grants are visible in ``psprx_buffer`` under the names listed in the following
 table. Each is four bits wide, one bit for each bank, and is asserted in the cycle of the request
-or grant. An assertion in ``psprx_buffer`` (``one_access``) checks in every simulation that at
-most one granted access reaches a bank in a cycle.
+or grant.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +236,41 @@ most one granted access reaches a bank in a cycle.
      - ``bank_decrypt_request`` without ``bank_write_request``
    * - ``bank_hash_grant``
      - ``bank_hash_request`` with neither of the other two requests
+
+The port is checked by the concurrent assertions in ``psprx_buffer`` listed in the following
+table. The pins are those of the macro inside the bank's wrapper. A pass loads a bank word when it
+pushes one into its item queue, and the hash pass's length blocks and the decrypt pass's items for
+dropped packets are not loads. A granted read reaches its pass two cycles after the grant, one
+cycle in the macro and one in the wrapper's read register (section 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Assertion
+     - Checked in every cycle out of reset
+   * - ``bank_address``
+     - For each bank, the macro's address equals ``wr_addr`` with the write grant and the pass's
+       read address with a read grant
+   * - ``bank_enable``
+     - For each bank, the macro's ``ce_in`` is high exactly when one access is granted
+   * - ``bank_write``
+     - For each bank, the macro's ``we_in`` is high exactly with the write grant
+   * - ``hash_return``
+     - For each bank, two cycles after a hash grant the hash pass loads the word that the
+       bank's macro returned for it
+   * - ``decrypt_return``
+     - For each bank, two cycles after a decrypt grant the decrypt pass loads the word that the
+       bank's macro returned for it
+   * - ``hash_load_granted``
+     - The hash pass loads a bank word only two cycles after a hash grant
+   * - ``decrypt_load_granted``
+     - The decrypt pass loads a bank word only two cycles after a decrypt grant
+
+The assertions are compiled into every simulation of the RTL and evaluated in every Verilator run,
+the sign-off testbench included. Icarus Verilog, which runs the four-state reset test, does not
+evaluate concurrent assertions. ``tests/bank_port.py`` shows each assertion failing on a copy of
+the RTL with a fault that it covers.
 
 3.6 Keystream
 -------------

@@ -422,12 +422,6 @@ module psprx_buffer
       .wdata (wr_data),
       .rdata (bank_rdata[b])
     );
-
-`ifndef SYNTHESIS
-    one_access : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      !(bank_write_grant[b] & bank_decrypt_grant[b]) & !(bank_write_grant[b] & bank_hash_grant[b])
-      & !(bank_decrypt_grant[b] & bank_hash_grant[b]));
-`endif
   end
 
   assign hash_read_grant    = |bank_hash_grant;
@@ -536,5 +530,60 @@ module psprx_buffer
     .drop_reason          (drop_reason),
     .idle                 (decrypt_idle)
   );
+
+  // ==========================================================================
+  // Bank port checks
+  // ==========================================================================
+  // A granted read reaches its pass two cycles after the grant, one cycle in
+  // the macro and one in the wrapper's read register.
+`ifndef SYNTHESIS
+  function automatic logic [127:0] reverse_bytes(input logic [127:0] value);
+    for (int i = 0; i < 16; i++) begin
+      reverse_bytes[8*i +: 8] = value[8*(15-i) +: 8];
+    end
+  endfunction
+
+  // Bank words pushed into the pass queues
+  // The fields are taken by place, so they must follow the item layouts. Hash
+  // items are {block, first, length, slot} with the block byte-swapped, and
+  // decrypt items {word, kind, first lane, bytes, last, slot}. A length block
+  // and an item of kind 2 (dropped packet) carry no bank word.
+  logic         hash_load;
+  logic [127:0] hash_word;
+  logic         decrypt_load;
+  logic [127:0] decrypt_word;
+
+  assign hash_load    = hash_pass.queue.push & ~hash_pass.queue.push_data[SLOT_BITS];
+  assign hash_word    = reverse_bytes(hash_pass.queue.push_data[SLOT_BITS + 2 +: 128]);
+  assign decrypt_load = decrypt.queue.push & (decrypt.queue.push_data[SLOT_BITS + 8 +: 2] != 2'd2);
+  assign decrypt_word = decrypt.queue.push_data[SLOT_BITS + 10 +: 128];
+
+  // Macro pins and read returns
+  for (genvar b = 0; b < 4; b++) begin : g_bank_check
+    bank_address : assert property (@(posedge clk) disable iff (!rst_sync_n)
+      (!bank_write_grant[b] || g_bank[b].bank.macro.addr_in == wr_addr)
+      && (!bank_decrypt_grant[b] || g_bank[b].bank.macro.addr_in == decrypt_read_addr)
+      && (!bank_hash_grant[b] || g_bank[b].bank.macro.addr_in == hash_read_addr));
+
+    bank_enable : assert property (@(posedge clk) disable iff (!rst_sync_n)
+      g_bank[b].bank.macro.ce_in == $onehot({bank_write_grant[b], bank_decrypt_grant[b], bank_hash_grant[b]}));
+
+    bank_write : assert property (@(posedge clk) disable iff (!rst_sync_n)
+      g_bank[b].bank.macro.we_in == bank_write_grant[b]);
+
+    hash_return : assert property (@(posedge clk) disable iff (!rst_sync_n)
+      !$past(bank_hash_grant[b], 2) || (hash_load && hash_word == $past(g_bank[b].bank.macro.rd_out)));
+
+    decrypt_return : assert property (@(posedge clk) disable iff (!rst_sync_n)
+      !$past(bank_decrypt_grant[b], 2) || (decrypt_load && decrypt_word == $past(g_bank[b].bank.macro.rd_out)));
+  end
+
+  // Loads without a grant
+  hash_load_granted : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    !hash_load || $past(|bank_hash_grant, 2));
+
+  decrypt_load_granted : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    !decrypt_load || $past(|bank_decrypt_grant, 2));
+`endif
 
 endmodule

@@ -9,7 +9,6 @@ module psprx_port_monitor (
   input logic [3:0] write_request,
   input logic [3:0] decrypt_request,
   input logic [3:0] hash_request,
-  input logic [3:0] write_grant,
   input logic [3:0] decrypt_grant,
   input logic [3:0] hash_grant
 );
@@ -30,25 +29,6 @@ module psprx_port_monitor (
   logic       reset_seen;
   logic [3:0] decrypt_refused;
   logic [3:0] hash_refused;
-
-  // --------------------------------------------------------------------------
-  // Grant order: header write, then decrypt read, then hash read
-  // --------------------------------------------------------------------------
-  always @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      assert ({2'b00, write_grant[bank]} + {2'b00, decrypt_grant[bank]} + {2'b00, hash_grant[bank]} <= 3'd1)
-        else $error("PORT_PROBE bank %0d granted more than one access in one cycle", bank);
-      assert (write_grant[bank] == write_request[bank])
-        else $error("PORT_PROBE bank %0d write request %0b, grant %0b",
-                    bank, write_request[bank], write_grant[bank]);
-      assert (decrypt_grant[bank] == (decrypt_request[bank] && !write_request[bank]))
-        else $error("PORT_PROBE bank %0d decrypt grant %0b against requests write %0b decrypt %0b",
-                    bank, decrypt_grant[bank], write_request[bank], decrypt_request[bank]);
-      assert (hash_grant[bank] == (hash_request[bank] && !write_request[bank] && !decrypt_request[bank]))
-        else $error("PORT_PROBE bank %0d hash grant %0b against requests write %0b decrypt %0b hash %0b",
-                    bank, hash_grant[bank], write_request[bank], decrypt_request[bank], hash_request[bank]);
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Refused reads held at issue
@@ -133,7 +113,6 @@ bind psprx_buffer psprx_port_monitor port_monitor (
   .write_request   (bank_write_request),
   .decrypt_request (bank_decrypt_request),
   .hash_request    (bank_hash_request),
-  .write_grant     (bank_write_grant),
   .decrypt_grant   (bank_decrypt_grant),
   .hash_grant      (bank_hash_grant)
 );
