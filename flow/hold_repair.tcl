@@ -63,6 +63,14 @@ set ::clock_tree_built 1
 sta::set_cmd_scene [sta::find_scene func_ss]
 load_design $build_dir/6_route.odb
 
+# The functional port delays refer to the register that the SDC's helper
+# chose, which the port guard below measures against.
+set chosen [array names ::clock_arrival::chosen clk,*]
+if {[llength $chosen] != 1} {
+  error "hold: the func constraints chose [llength $chosen] reference registers for clk, not one"
+}
+set reference_pins [dict create func $::clock_arrival::chosen([lindex $chosen 0])]
+
 # The helper that the SDC sources refuses a second input delay with a
 # reference pin on a port, which the second mode gives, so its record is
 # cleared first.
@@ -133,6 +141,70 @@ foreach inst [$block getInsts] {
 # were already of the fastest flavour, so larger cells follow; a new
 # footprint is legalized and its nets are routed again below.
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Port paths
+# ----------------------------------------------------------------------------
+# This session times SS and FF together and sign-off one corner a session,
+# so each may count the port delays from another register (flow/port_guard.tcl).
+# Input port paths are therefore held to the setup target plus the guard at
+# SS. The route stage repairs hold on global routes, and may put a hold
+# buffer straight after an input pin, which then delays every path from the
+# pin (r12: hold7265 after m_axis_tready, 17.8 ps at SS, left the egress data
+# registers at +3.9 ps in sign-off). Such a buffer is removed where a port
+# path below the limit runs through it and every path through it keeps the
+# hold floor at FF without its delay.
+source flow/port_guard.tcl
+lassign [dict get [port_guards hold func ss $reference_pins 1.0] func_ss] port_guard guard_count
+set port_limit [expr {$setup_target + $port_guard}]
+puts [format "hold: port guard func_ss %.2f ps over %d registers, port paths held to %.1f ps" \
+  $port_guard $guard_count $port_limit]
+
+# Path ends are read out before any cell changes, which frees them.
+set port_paths {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -scenes func_ss \
+                    -slack_max $port_limit -group_path_count 1000 -endpoint_path_count 1] {
+  lappend port_paths [list [get_name [lindex [[$path_end path] pins] end]] [get_property $path_end slack]]
+}
+
+set port_nets {}
+foreach port_path $port_paths {
+  lassign $port_path port slack
+  set port_net [[$block findBTerm $port] getNet]
+  set loads [$port_net getITerms]
+  if {[dict exists $port_nets $port_net] || [llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set name [$buffer getName]
+  if {![string match hold* $name] || ![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set input  [get_pins $name/A]
+  set output [get_pins $name/Y]
+  set hold   [get_property $output slack_min]
+  set delay  [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+                        [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+  if {$hold - $delay < $hold_floor} {
+    puts [format "hold: %s kept after %s, hold %.1f ps less its %.1f ps" $name $port $hold $delay]
+    continue
+  }
+  puts [format "hold: %s removed after %s, setup %.1f ps, hold %.1f ps less its %.1f ps" \
+    $name $port $slack $hold $delay]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  dict set port_nets $port_net 1
+}
+report_runtime "port paths"
+report_slacks "port paths"
+
 repair_timing -setup -setup_margin $setup_target -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 report_runtime "setup swaps"
@@ -178,6 +250,44 @@ proc setup_slack {inst} {
   }
   return $worst
 }
+
+# Register swaps for setup
+# Where a register-to-register path stays below the setup target after the
+# swaps and sizing, whose moves leave registers alone, its launching
+# register moves to SLVT, with the shorter clock-to-output. The swap is
+# taken back if any path from the register would fall below the hold
+# margin at FF.
+set register_swaps 0
+set launchers {}
+foreach path_end [find_timing_paths -path_delay max -scenes func_ss -slack_max $setup_target \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+  set start [get_property $path_end startpoint]
+  if {![$start is_top_level_port]} {
+    dict set launchers [sta::sta_to_db_inst [$start instance]] 1
+  }
+}
+foreach inst [dict keys $launchers] {
+  set master [$inst getMaster]
+  if {![regexp {^SDF.*_ASAP7_75t_(L|R)$} [$master getName]]} {
+    continue
+  }
+  $inst swapMaster [$db findMaster [footprint [$master getName]]_ASAP7_75t_SL]
+  set hold 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set hold [expr {min($hold, [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min])}]
+    }
+  }
+  if {$hold < $hold_margin} {
+    $inst swapMaster $master
+    puts [format "hold: %s kept, hold %.1f ps as SLVT" [$inst getName] $hold]
+    continue
+  }
+  incr register_swaps
+}
+puts "hold: $register_swaps launching registers to SLVT"
+report_runtime "register swaps"
+report_slacks "register swaps"
 
 set hold_swaps 0
 for {set round 0} {$round < 4} {incr round} {
@@ -306,7 +416,11 @@ proc destroy_wires {nets} {
     }
   }
 }
-puts "hold: $changed_insts cells new, moved or resized, [dict size $changed_nets] nets to route again"
+foreach net [dict keys $port_nets] {
+  dict set changed_nets $net 1
+}
+puts "hold: $changed_insts cells new, moved or resized, [dict size $port_nets] port buffers removed,\
+  [dict size $changed_nets] nets to route again"
 
 # ----------------------------------------------------------------------------
 # ECO route

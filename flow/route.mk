@@ -22,7 +22,7 @@ $(STAMPS)/route: FORCE
 	$(call stamp,flow/route.tcl flow/corners.tcl $(COMMON))
 
 $(STAMPS)/hold: FORCE
-	$(call stamp,flow/hold_repair.tcl flow/corners.tcl constraints/psprx_shift.sdc $(COMMON))
+	$(call stamp,flow/hold_repair.tcl flow/port_guard.tcl flow/corners.tcl constraints/psprx_shift.sdc $(COMMON))
 
 $(STAMPS)/eco: FORCE
 	$(call stamp,flow/eco.tcl flow/corners.tcl $(COMMON))

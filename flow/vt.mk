@@ -28,7 +28,7 @@ endef
 # ----------------------------------------------------------------------------
 $(VT_STAMPS)/eco: FORCE
 	@mkdir -p $(VT_STAMPS)
-	$(call stamp,eco/vt_recovery.tcl flow/stream_gds.py constraints/psprx_shift.sdc $(COMMON))
+	$(call stamp,eco/vt_recovery.tcl flow/port_guard.tcl flow/stream_gds.py constraints/psprx_shift.sdc $(COMMON))
 
 $(VT_BUILD)/6_final.odb $(VT_BUILD)/6_final.def $(VT_BUILD)/6_final.v $(VT_BUILD)/6_final.gds \
 $(VT_BUILD)/6_final.spef &: $(VT_STAMPS)/eco $(FROZEN)

@@ -1,0 +1,115 @@
+.. ============================================================================
+.. r12_check_mends.rst  Supply check, bank-port assertions, SRAM check derate
+.. ============================================================================
+
+=====================================================================
+Run r12: supply check, bank-port assertions and SRAM check derate
+=====================================================================
+
+1 Run
+=====
+
+Three checks of the block were weaker than the requirements or the specification said. Their
+mends change the flow and the constraints, so the block was laid out again: a fresh clone of
+commit ``cb87160``, with an empty build folder, ran ``make signoff`` with the pinned ``THREADS`` = 4
+and ``ROUTE_THREADS`` = 12, from 05:12. The bank-port assertions came later (``4798070``); they
+are outside synthesis, and synthesis of ``4798070`` in CI gave a netlist equal byte for byte to
+r12's ``1_synth.v``.
+
+2 Supplies at placement
+=======================
+
+The placement stage checked the power grid at its start only. The spare cells and their tie cells
+are ``dont_touch``, which ``global_connect`` skips (ODB-0383), and the port and repair buffers came
+after the check, so the placed database that CI judges had cells with their supply pins on no
+net, and only the finishing stage of ``make signoff`` joined them. Every stage that writes a
+database now joins every cell to the supplies, freeing the ``dont_touch`` cells for the join and
+marking them again, and stops if a supply pin is on no net or on the wrong one
+(``flow/supplies.tcl``). ``make check-supplies`` runs the same check on the placed database in CI,
+and ``make check-supplies-test`` shows it failing on a spare gate's VDD pin left open and on a
+logic cell's VSS pin put on VDD.
+
+The placement stage of ``b444346`` (before the mend) was run on r12's power-grid database at
+``THREADS`` = 2, and the check then read its placed database:
+
+.. code-block:: text
+
+   check_supplies: place5144/VSS (GROUND) is on no net
+   check_supplies: FAIL, check_supplies: 8618 supply pins are not on their supply net
+
+In r12 the stage printed
+
+.. code-block:: text
+
+   place: 516 dont_touch cells joined to the supplies
+   place: every supply pin of 59415 instances is on its supply net
+
+and CI at ``4798070`` printed
+
+.. code-block:: text
+
+   check_supplies: PASS, build/psprx/4_place.odb
+   check-supplies-test: PASS, open fails
+   check-supplies-test: PASS, wrong fails
+
+3 Bank-port assertions
+======================
+
+``one_access`` asserted that no two grants of a bank are high together, which follows from the
+grant equations alone, and four assertions of the port monitor restated the same equations. With
+the fault of review item E1 put back (a granted decrypt read takes the hash address), traffic sent
+wrong payload and none of them fired. They are replaced by assertions in ``psprx_buffer`` on what
+reaches each macro (``bank_address``, ``bank_enable``, ``bank_write``) and on what each pass loads
+two cycles after its grant (``hash_return``, ``decrypt_return``, ``hash_load_granted``,
+``decrypt_load_granted``). ``make bank-port-test`` (``tests/bank_port.py``, in ``make test``) seeds
+nine faults from ``tests/cases/bank_port`` into one copy of the RTL and passes only if every
+assertion fires on its fault and none fires on the good RTL. At ``4798070`` it printed
+
+.. code-block:: text
+
+   e1_address       bank_address          +test=shared   1132  g_bank_check[1].bank_address
+   hash_enable      bank_enable           +test=shared     99  g_bank_check[0].bank_enable
+   double_grant     bank_enable           +test=shared   1132  g_bank_check[1].bank_enable, bank_address
+   write_enable     bank_write            +test=shared     65  g_bank_check[1].bank_write, decrypt_return
+   hash_early       hash_return           +test=shared    101  g_bank_check[0].hash_return, hash_load_granted
+   read_register    hash_return           +test=shared    101  g_bank_check[0].hash_return
+   decrypt_bank     decrypt_return        +test=shared    481  g_bank_check[0].decrypt_return
+   shared_register  hash_load_granted     +test=shared   1134  hash_load_granted
+   decrypt_refused  decrypt_load_granted  +test=shared    510  decrypt_load_granted
+   bank port test: 9 of 9 faults caught, 12 of 12 good runs clean
+
+A load one cycle late is not among the faults. Icarus, which runs the four-state test, does not
+evaluate concurrent assertions, so they act in the Verilator runs only.
+
+4 SRAM check derate
+===================
+
+The constraints derated the SRAMs' delays by 10% (``-cell_delay``), which scales the
+clock-to-output only, so every SRAM input was timed against the typical view's flat 50 ps of setup
+and hold. Both SDCs now add ``-cell_check`` derates of 1.10 early and late on the two macros.
+OpenSTA derates a setup time by the late factor and a hold time by the early one. On the
+cookie table's ``ce_in`` in r12's tree database, with placement parasitics
+(``flow/report_sram_checks.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``header.cookie_table.macro/ce_in``
+     - before (SDC of ``b444346``)
+     - after
+   * - Library setup time, SS
+     - 50.00 ps
+     - 55.00 ps
+   * - Setup slack, SS
+     - +639.90 ps
+     - +634.90 ps
+   * - Library hold time, FF
+     - 50.00 ps
+     - 55.00 ps
+   * - Hold slack, FF
+     - +17.27 ps
+     - +12.27 ps
+
+The tree stage, which repairs hold with the new constraints, reported ``cts: SRAM inputs, worst
+hold 7.4 ps, 0 of 631 below zero``.

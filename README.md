@@ -186,14 +186,19 @@ The test command, which CI runs, is
 It runs the model's self-test, `signoff run signoff/psprx.toml --only
 lock,design,bench,mutants,coverage`, the key bound script (`tests/key_bound.py`), the
 four-state reset simulation (`tests/four_state.py`), the bank port probe (`tb/port_probe.py`,
-which binds a port monitor to the RTL bench and checks the grant order and one grant a bank a
-cycle in every run), the configuration probe (`tb/config_probe.py`, which binds a monitor that
+which binds a port monitor to the RTL bench and checks the refused reads and counts the meetings
+in every run), the bank port test (`make bank-port-test`, `tests/bank_port.py`, which seeds nine
+faults of the bank port into a copy of the RTL and passes only if each fires its assertion in
+`psprx_buffer` and none fires on the good RTL), the configuration probe (`tb/config_probe.py`, which binds a monitor that
 asserts the subkey clock gates' enables and runs a drop counter over bit 28 from a preload),
 the Vt-mix check against its two bad netlists (`make vt-mix-test`) and the views check against
 its good set and nine bad ones (`make views-check-test`). CI (`.ci/run`) adds `make ci-flow`:
 placement, the early sign-off, the floorplan check (grid feed, spare cells, pins, macros, scan),
-the same check on a database with one fault for each rule (`make check-floorplan-test`) and the
-scan flush. `make formal formal-bad` runs the SBY proof that `egress.in_packet` never meets a
+the same check on a database with one fault for each rule (`make check-floorplan-test`), the
+supply check (`make check-supplies`, every supply pin of every cell on its net) and the same on a
+spare gate's VDD pin left open and a logic cell's VSS pin on VDD (`make check-supplies-test`), and
+the scan flush. The placement stage itself stops on a supply pin off its net, as does every later
+stage that writes a database. `make formal formal-bad` runs the SBY proof that `egress.in_packet` never meets a
 response or the idle flag, and the same proof on a bad design, which must fail (about 5
 minutes, in `make signoff` but not in CI).
 
@@ -208,11 +213,11 @@ LEF abstract, Liberty of the `func` and `shift` modes for SS, TT and FF (`psprx_
 netlist, SPEF for each corner and the SDC of each mode. `make views-check` runs
 `tests/views_check.py` on them.
 
-`make signoff` runs the whole level, the sign-off command and the project's own checks
-(four-state simulation, key bound, port probe, configuration probe, the proof and its bad case,
-floorplan rules, scan flush), then the ECO, its
-feed points, its sign-off (`signoff/psprx_vt.toml`), its Vt mix, and the views with their check;
-each fails when it cannot run, and make fails if any did. From an empty build it took 4 h 55 min
+`make signoff` runs the whole level, then two branches side by side: the sign-off command and
+the project's own checks (four-state simulation, key bound, port probe, configuration probe, the
+proof and its bad case, floorplan rules, scan flush), and the ECO, its feed points, its sign-off
+(`signoff/psprx_vt.toml`), its Vt mix, and the views with their check. Each fails when it cannot
+run, and make fails if any did. From an empty build it took 4 h 55 min
 for release 1.0 (rel1, beside other runs); for release 1.1, run rel11 at `72c5590` needed 6 h 38 min
 for the block's part alone, with 4 sign-off jobs where the target now runs 8 (`THREADS` = 4, `ROUTE_THREADS` = 12, both pinned since
 results depend on them). `make drop-maps` draws both levels' drop maps from the last sign-off
