@@ -89,11 +89,12 @@ The findings, their severity and their disposition are listed in the following t
      - M1 and M2 followpin rails, M8 and M9 straps, via stacks only in between.
      - ``flow/check_floorplan.py``; sign-off ``grid`` and ``ir``
    * - R10
-     - Every SRAM input needs about 25 ps more hold at FF than a register's clock-to-Q gives.
+     - Every SRAM input needs about 25 ps more hold at FF than a register's clock-to-Q gives,
+       and 30 ps once the 10% derate covers the macros' hold time as well as their delays.
      - medium
      - The macros' clock pins are planned about 30 ps ahead of their registers, and hold
        buffers cover the rest.
-     - hold at FF after the clock tree
+     - hold at FF after the clock tree, and the finishing stage's worst SRAM input
    * - R11
      - At SS the AES round and the GHASH loop do not close in RVT.
      - medium

@@ -28,8 +28,10 @@ proc report_runtime {step} {
 # A swap stands only if no endpoint ends below these margins (ps) or below
 # its slack in the frozen database, whichever is lower, in any mode and
 # corner. Setup at SS binds, hold at FF binds. The hold margin is the
-# specification's 5 ps for flat timing in the parent.
-set setup_margin 10.0
+# specification's 5 ps for flat timing in the parent. The setup margin lies
+# 0.5 ps over the specification's 10 ps, since sign-off read a register path
+# that this session held at 10.0 ps at 9.996 ps (r13).
+set setup_margin 10.5
 set hold_margin  5.0
 
 # Cells are tried in passes, from the most slack down. A pass takes every

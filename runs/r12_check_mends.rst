@@ -113,3 +113,40 @@ cookie table's ``ce_in`` in r12's tree database, with placement parasitics
 
 The tree stage, which repairs hold with the new constraints, reported ``cts: SRAM inputs, worst
 hold 7.4 ps, 0 of 631 below zero``.
+
+5 Layout and sign-off of r12
+============================
+
+Up to the finishing stage r12 took 57 s for synthesis, 9 s for the floorplan, 58 s for the grid,
+442 s for placement, 636 s for the tree, 4,671 s for routing (detailed routing 1 h 9 min 25 s on 12
+threads, 16,060 markers after pass 0, then 1,745, 1,043, 32, 8, 8 and 0), 1,164 s for the hold
+stage, 93 s for the ECO and 254 s for the finishing stage, on an otherwise idle machine. Every
+stage from placement on printed that every supply pin was on its net (59,415 instances after
+placement, 505,334 with fill after finishing). The block's sign-off at 8 jobs took 1,269 s:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 324 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS psprx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Hold at FF was +7.94 ps in both modes and setup at SS +3.85 ps, on ``m_axis_tready`` to
+``egress.m_axis_tdata[0]_reg/D``, below the 10 ps that the specification asks for the parent's
+flat timing (section 6). Two causes add up on that path. The route stage's hold repair put a
+buffer (``hold7265``, 17.8 ps at SS) straight after the input pin, where it delays every path
+from the pin, and the hold stage timed the port from another reference register than sign-off,
+whose late arrival is 3.9 ps later (``config_unit.cookie_valid_q[252]_reg`` in sign-off). The
+hold stage's setup repair moves only threshold voltages and sizes, so neither could be repaired
+there. The next worst path, ``key.sub_word[26]_reg`` to ``key.hash_key[26]_reg/D`` at +9.8 ps in
+the finishing stage's timing, runs through SLVT cells only from an LVT scan flop, which the
+repair does not move.
+
+The hold stage now takes the port guard of the Vt recovery (``flow/port_guard.tcl``) and holds
+input port paths to its setup target plus the guard (4.90 ps at SS on r12's routed database). A
+hold buffer straight after an input pin is removed where such a path runs through it and every
+path through it keeps the 5 ps floor at FF without its delay (``hold7265``: hold 14.9 ps less its
+8.5 ps), and the launching register of a register path below the target moves to SLVT unless a
+path from it would fall below the 8 ps hold margin at FF. On r12's routed database, before the
+ECO route, these steps took the ``m_axis_tready`` paths from +9.4 ps to +20.6 ps and the worst
+path from +9.7 ps to +13.0 ps. r12 was stopped during its Vt recovery, since the frozen database
+was to change.

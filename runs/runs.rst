@@ -289,3 +289,29 @@ report, a review or a failing test.
      - not counted
      - not counted
      - ``rel11_release.rst``
+   * - r12
+     - ``cb87160``, clean clone, empty build, ``make signoff``
+     - the block with the supplies joined at every stage and the SRAM check derate (SIGNOFF PASS,
+       record 24 of 24); stopped in the Vt recovery
+     - 59,674
+     - +3.9 (extracted, ``m_axis_tready``)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 16,060 after pass 0, 0 after pass 6
+     - 9,045.5
+     - 43.5% (sign-off)
+     - ``r12_check_mends.rst``
+   * - r13
+     - ``12f3148``, r12's routed database, ``make signoff`` from the hold stage
+     - the hold stage's port guard, port hold buffer removal and register swaps, then both levels
+       to sign-off, the own checks and the views
+     - 59,673
+     - +13.0 (extracted)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 after the ECO route
+     - 9,045.4
+     - 43.5% (sign-off)
+     - ``r12_check_mends.rst``
