@@ -453,8 +453,8 @@ the swaps cannot reach, and a hold swap must leave each cell's setup slack at 10
 
 Port budgets count from the register that the constraints' helper finds nearest the mean clock
 arrival of the corners that a session has loaded, and registers at the same mean differ by
-several ps in their early and late arrivals (6.5 ps in late arrival at SS among the registers
-within 1 ps of the mean, run v06). A session that times several corners at once may therefore
+several ps in their early and late arrivals (6.4 ps in late arrival at SS among the registers
+within 1 ps of the mean, run r13). A session that times several corners at once may therefore
 count a port from another register than sign-off, which times one corner a session. The Vt
 recovery keeps every port path at its margin plus that difference, measured in its own session
 for each corner (its port guard).

@@ -150,3 +150,68 @@ path from it would fall below the 8 ps hold margin at FF. On r12's routed databa
 ECO route, these steps took the ``m_axis_tready`` paths from +9.4 ps to +20.6 ps and the worst
 path from +9.7 ps to +13.0 ps. r12 was stopped during its Vt recovery, since the frozen database
 was to change.
+
+6 Run r13, from the hold stage
+==============================
+
+r13 is a clone of ``12f3148`` whose build folder took r12's files up to the routed database, with
+their dates, and ran ``make signoff``. Its first start was given ``-o build/psprx/1_synth.v``,
+which make does not pass to its sub-makes, so the Vt branch's sub-make reran synthesis, the
+floorplan and the grid at ``12f3148`` and was stopped in placement. Those three files came out
+equal byte for byte to r12's, which shows that the bank-port assertions leave the netlist as it
+was. Their dates were set back to r12's, and ``make signoff`` was run again without the option;
+it reran nothing before the sign-off branches. The hold stage, the ECO and the finishing stage
+had run in the first start (1,450 s, 139 s and 299 s):
+
+.. code-block:: text
+
+   hold: port guard func_ss 4.90 ps over 816 registers, port paths held to 16.9 ps
+   hold: hold7265 removed after m_axis_tready, setup 9.4 ps, hold 14.9 ps less its 8.5 ps
+   hold: 1 launching registers to SLVT
+   hold: 4 cells new, moved or resized, 1 port buffers removed, 9 nets to route again
+   hold: repaired               func_ss   setup    13.0 ps (TNS      0.0)  hold    20.6 ps (TNS      0.0)
+   hold: repaired               func_ff   setup   138.4 ps (TNS      0.0)  hold     7.6 ps (TNS      0.0)
+   finish: SRAM inputs, worst hold 8.1 ps over 631 pins
+
+The second ``make signoff`` exited 0 after 3,368 s. Both branches passed every check:
+
+.. code-block:: text
+
+   SIGNOFF PASS psprx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS psprx_vt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   vt_mix: PASS, SLVT 5.2% (at most 28%), RVT 87.4% (at least 33%) of 59111 cells
+   views_check: PASS, 339 signal bits agree in netlist, abstract and the func and shift models at SS, TT and FF; area 30554.796 um2; delays fall from SS to FF (build/views)
+
+The own checks printed ``21 passed, 0 failed`` (four-state), ``4 passed, 0 failed`` (key bound,
+37 cycles), ``port probe: 12 of 12 runs passed``, ``config probe: 13 of 13 runs passed``, the
+proof PASS and its bad case FAIL, ``check_floorplan: PASS, 0 failures`` and the scan flush ``10
+passed, 0 failed``. The Vt recovery (1,636 s, 16,053 swaps) printed ``vt: TT leakage of the
+standard cells 105.58 uW to 48.07 uW``.
+
+The block's figures, against r12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``psprx``
+     - r12
+     - r13
+   * - SS setup, ``func``
+     - +3.85 ps (``m_axis_tready``)
+     - +13.02 ps (``key.hash_key[26]_reg``), ``m_axis_tready`` +16.2 ps
+   * - FF hold, both modes
+     - +7.94 ps
+     - +7.60 ps
+   * - Drop, VDD and VSS
+     - 0.973% and 0.848%
+     - 0.973% and 0.848%
+   * - Power on the workload
+     - 55.217 mW
+     - 55.216 mW
+   * - Cells placed, standard-cell area
+     - 59,674, 9,045.5 µm²
+     - 59,673, 9,045.4 µm²
+
+``psprx_vt`` signed off at +9.996 ps of SS setup on ``key.state[18]_reg``, which the recovery
+had held at 10.0 ps in its own session, so the recovery now holds setup to 10.5 ps.
