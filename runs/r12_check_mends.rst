@@ -215,3 +215,49 @@ The block's figures, against r12:
 
 ``psprx_vt`` signed off at +9.996 ps of SS setup on ``key.state[18]_reg``, which the recovery
 had held at 10.0 ps in its own session, so the recovery now holds setup to 10.5 ps.
+
+7 Run r14, the Vt recovery at 10.5 ps
+=====================================
+
+r14 is a clone of ``0fb2e5b`` whose build folder took r13's block folder with its dates, so that
+``make signoff`` reran the Vt recovery, both sign-offs, the own checks and the views, and nothing
+of the block. It exited 0 after 2,855 s. The block's sign-off report equals r13's in every figure
+but the RTL simulation's run time.
+
+.. code-block:: text
+
+   vt: mix 59627 cells:  SLVT   3088 (  5.2%)  LVT   4385 (  7.4%)  RVT  52154 ( 87.5%)
+   vt: TT leakage of the standard cells 105.58 uW to 48.34 uW (estimate, SRAMs left out)
+   SIGNOFF PASS psprx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS psprx_vt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   vt_mix: PASS, SLVT 5.2% (at most 28%), RVT 87.4% (at least 33%) of 59111 cells
+   views_check: PASS, 339 signal bits agree in netlist, abstract and the func and shift models at SS, TT and FF; area 30554.796 um2; delays fall from SS to FF (build/views)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``psprx_vt``
+     - r13 (setup margin 10.0 ps)
+     - r14 (10.5 ps)
+   * - SS setup, ``func``
+     - +9.996 ps
+     - +10.516 ps
+   * - FF hold, both modes
+     - +10.11 ps
+     - +10.11 ps
+   * - Swaps
+     - 16,053
+     - 16,022
+   * - TT leakage, recovered
+     - 48.07 µW
+     - 48.34 µW
+   * - Drop, VDD and VSS
+     - 0.973% and 0.833%
+     - 0.973% and 0.833%
+   * - Power on the workload
+     - 54.783 mW
+     - 54.784 mW
+
+The own checks printed as in r13. Not run: a single clean-checkout run of the present commit from
+RTL to views; r12 was one up to the block's sign-off, and r13 and r14 reused its database.

@@ -12,8 +12,8 @@ threshold-voltage recovery ECO on its frozen database, from which the hand-off v
 
 Static drop of release 1.1 on the sign-off workload, VDD below its supply on the left and VSS
 above 0 V on the right, on one scale from 0 (dark blue) through 1% (green) to the block's 2%
-share (red), one pixel a square micron (`psprx` in run r11, drawn by `flow/drop_map.py`; that of
-`psprx_vt` is `doc/drop_vt.png`):
+share (red), one pixel a square micron (`psprx` in run r13, drawn by `flow/drop_map.py`; that of
+`psprx_vt` in run r14 is `doc/drop_vt.png`):
 
 ![static drop](doc/drop.png)
 
@@ -31,87 +31,102 @@ buildable from `611562a`.
 
 Release 1.1 keeps the RTL frozen at `a25131e` and changes no function. It changes the power grid,
 adds spare cells, a hold stage after detailed routing and the `shift`-mode timing views, and tests
-for the three surviving mutants. Run r11 built its layout from a clean clone of `c6ab71f`, ran its
-hold stage and everything after it at `87fe6f9` (whose scripts for the stages up to routing equal
-those of `c6ab71f`), and signed off both levels with `signoff run --record` (SIGNOFF PASS
-`psprx`, 28 checks; SIGNOFF PASS `psprx_vt`, 29 checks; every own check passed;
-`runs/r11_signoff.rst`). The figures below and the integration notes are r11's, except where v06
-is named.
+for the three surviving mutants. Run r11 built its layout at `c6ab71f` and `87fe6f9` and signed
+off both levels (`runs/r11_signoff.rst`), and run rel11, a clean checkout of `72c5590`, repeated
+the block's sign-off item by item (`runs/rel11_release.rst`). Its last release commit `70e1411`
+was never run from a clean checkout to the end. The present layout replaces it.
 
-A clean checkout of `72c5590`, the first release commit, then ran `make signoff` from an empty
-build (run rel11, `THREADS` = 4, `ROUTE_THREADS` = 12, `runs/rel11_release.rst`). It rebuilt the
-block and signed it off: SIGNOFF PASS `psprx`, 29 checks, record 24 of 24, its report equal to
-r11's item by item, and every own check of the block passed. The block's part alone took 6 h
-38 min; the run had reached the Vt recovery's sign-off when it was last read, and its end is not
-recorded. The release commit is now `70e1411`, which adds to `72c5590` the Vt recovery's port
-guard (run v06, which met the 10 ps setup aim of `psprx_vt` in a whole sign-off), v06's figures
-for `psprx_vt` in `runs/signoff.csv`, and 8 jobs for the sign-off command in `make signoff`;
-later commits change only documents and records. Its clean-checkout run of `make signoff` is open
-(section Closed and open). The README's figures come from the records of the commit that carries
-this paragraph.
+## Present layout
 
-The figures that changed from release 1.0 to 1.1 are listed in the following table.
+The present layout mends three checks that were weaker than the requirements or the
+specification said, and changes no function (`runs/r12_check_mends.rst`):
 
-| Figure | Release 1.0 (rel1 at `611562a`, as f03 and v03) | Release 1.1 (r11 at `87fe6f9`; `psprx` repeated by rel11 at `72c5590`; v06 where named) |
-|---|---|---|
-| Worst static drop, `psprx` | VDD 2.40% (16.8 mV), VSS 1.80% | VDD 0.97% (6.81 mV), VSS 0.85% (5.94 mV) |
-| Worst static drop, `psprx_vt` | VDD 2.39% | VDD 0.97% (6.81 mV), VSS 0.84% (5.85 mV) |
-| FF hold, both modes, `psprx` | +0.4 ps | +8.2 ps |
-| FF hold, both modes, `psprx_vt` | +3.8 ps | +10.6 ps |
-| SS setup, `func`, `psprx` (TNS) | +12.7 ps (0) | +12.3 ps (0) |
-| SS setup, `func`, `psprx_vt` (TNS) | +10.0 ps (0) | +6.6 ps (0) in r11, short of the 10 ps aimed at (pending); +10.0 ps (0) in v06 with the port guard |
-| Cells placed in the final database | 58,978, no spares | 59,636, of which 516 spare cells and 43 spare tie cells (59,077 without) |
-| Standard-cell area | 8,973.1 µm² | 9,042.7 µm² |
-| Detailed routing, 12 threads | 2 h 2 min beside other runs, 14,925 markers after pass 0 | rel11: route stage 3 h 42 min 4 s at a median load of 11.7, 16,276 markers after pass 0, passes 4 to 6 on one thread; hold stage's ECO route 23 min 2 s (r11: 3 h 47 min 40 s at 12 to 20, and 19 min 16 s) |
-| Power on the workload, `psprx` / `psprx_vt` | 55.1 / 54.7 mW | 55.2 / 54.8 mW |
-| Vt mix of `psprx_vt` (SLVT, LVT, RVT) | 5.3%, 7.3%, 87.4% of 58,975 cells | 5.1%, 7.6%, 87.3% of 59,074 cells (spares left out) |
-| TT leakage of the standard cells, frozen to recovered (estimate, SRAMs left out) | 102.1 to 48.6 µW | 105.4 to 47.8 µW |
-| Wire length | 408,960 µm | 410,652 µm |
+- Every stage that writes a database, placement included, joins every cell to the supplies and
+  stops on a supply pin that is on no net or on the wrong one, and CI checks the placed database
+  (`make check-supplies`, and `make check-supplies-test` on two bad databases).
+- The bank port's assertions in `psprx_buffer` check what reaches each macro and what each pass
+  loads, and `make bank-port-test` shows each of them failing on a fault that it covers.
+- The SRAMs' 10% derate covers their setup and hold times (55 ps) as well as their delays.
+
+The hold stage also holds input port paths to its setup target plus the port guard, removes a
+hold buffer straight after an input pin where a port path needs its delay and hold can spare it,
+and moves the launching register of a register path below its target to SLVT where hold allows.
+The Vt recovery holds setup to 10.5 ps.
+
+Run r12, a clean clone of `cb87160` with an empty build, ran `make signoff` and signed off the
+block at +3.9 ps of SS setup, which the hold stage's changes then raised. Run r13 took r12's
+routed database (its synthesis, floorplan and grid, rerun at `12f3148`, were equal byte for byte
+to r12's) and ran `make signoff` from the hold stage at `12f3148`: SIGNOFF PASS `psprx`, 29
+checks, record 24 of 24; SIGNOFF PASS `psprx_vt`, 30 checks, at +9.996 ps of SS setup; every own
+check, the Vt mix and the views check passed; make exited 0 after 3,368 s. Run r14 took r13's
+block and ran `make signoff` at `0fb2e5b`, where only the Vt recovery's setup margin differs:
+SIGNOFF PASS `psprx`, 29 checks, its figures equal to r13's; SIGNOFF PASS `psprx_vt`, 30 checks, record 24 of 24, at +10.5 ps of SS setup; every own check, the Vt mix and the views check passed, and make exited 0 after 2,855 s. The figures below are r13's for `psprx` and r14's for `psprx_vt`, and the README's
+figures come from the records of the commit that carries this paragraph.
+
+The figures that changed from release 1.0 to 1.1 and to the present layout are listed in the
+following table.
+
+| Figure | Release 1.0 (rel1 at `611562a`) | Release 1.1 (r11 at `87fe6f9`) | Present layout (r13 at `12f3148`, r14 at `0fb2e5b`) |
+|---|---|---|---|
+| Worst static drop, `psprx` | VDD 2.40% (16.8 mV), VSS 1.80% | VDD 0.97% (6.81 mV), VSS 0.85% (5.94 mV) | VDD 0.97% (6.81 mV), VSS 0.85% (5.93 mV) |
+| Worst static drop, `psprx_vt` | VDD 2.39% | VDD 0.97%, VSS 0.84% | VDD 0.97% (6.81 mV), VSS 0.83% (5.83 mV) |
+| FF hold, both modes, `psprx` | +0.4 ps | +8.2 ps | +7.6 ps |
+| FF hold, both modes, `psprx_vt` | +3.8 ps | +10.6 ps | +10.1 ps |
+| SS setup, `func`, `psprx` (TNS) | +12.7 ps (0) | +12.3 ps (0) | +13.0 ps (0) |
+| SS setup, `func`, `psprx_vt` (TNS) | +10.0 ps (0) | +6.6 ps (0) | +10.5 ps (0) |
+| SRAM input setup and hold times | 50 ps | 50 ps | 55 ps (10% derate) |
+| Cells placed in the final database | 58,978, no spares | 59,636, of which 516 spare cells and 43 spare tie cells | 59,673, of which 516 spare cells and 43 spare tie cells (59,114 without) |
+| Standard-cell area | 8,973.1 µm² | 9,042.7 µm² | 9,045.4 µm² |
+| Detailed routing, 12 threads | 2 h 2 min beside other runs | 3 h 47 min 40 s (r11) | 1 h 9 min 25 s on an idle machine (r12), 16,060 markers after pass 0 |
+| Power on the workload, `psprx` / `psprx_vt` | 55.1 / 54.7 mW | 55.2 / 54.8 mW | 55.2 / 54.8 mW |
+| Vt mix of `psprx_vt` (SLVT, LVT, RVT) | 5.3%, 7.3%, 87.4% | 5.1%, 7.6%, 87.3% of 59,074 | 5.2%, 7.4%, 87.5% of 59,627 cells (5.2% SLVT and 87.4% RVT of 59,111 with spares left out) |
+| TT leakage, frozen to recovered (estimate, SRAMs left out) | 102.1 to 48.6 µW | 105.4 to 47.8 µW | 105.6 to 48.3 µW |
+| Wire length | 408,960 µm | 410,652 µm | 410,604 µm |
 
 ## Targets and results
 
-The tables give release 1.1's figures from run r11, judged by `signoff run --record` at
-`87fe6f9` (`runs/signoff.csv`), and keep release 1.0's figure (runs f03 and v03, repeated by rel1)
-where r11 did not measure it again. Runs are listed in `runs/runs.rst`, with records in `runs/`.
+The tables give the present layout's figures, judged by the sign-off command in runs r13
+(`psprx`) and r14 (`psprx_vt`), and keep an earlier figure, with its run, where those runs did not
+measure it again. Runs are listed in `runs/runs.rst`, with records in `runs/`.
 
 ### `psprx`
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 909 ps, setup met, 10 ps aimed at | +12.3 ps in `func`, TNS 0 (TT +107.2, FF +138.0), +5,527.7 ps in `shift` at 10 ns, extracted | r11, `87fe6f9` |
-| Hold, both modes | met, 5 ps at FF | +8.2 ps at FF, +14.4 ps at TT, +21.4 ps at SS | r11, `87fe6f9` |
-| Size | about 50,000 cells | 54,916 synthesized; 59,636 placed, of which 516 spare cells and 43 spare tie cells | r11, `87fe6f9` |
+| Clock at SS, 0.63 V, 100 C | 909 ps, setup met, 10 ps aimed at | +13.0 ps in `func`, TNS 0 (TT +100.1, FF +136.0), +135.8 ps in `shift` at 10 ns, extracted | r13, `12f3148` |
+| Hold, both modes | met, 5 ps at FF | +7.6 ps at FF, +14.2 ps at TT, +20.6 ps at SS | r13, `12f3148` |
+| Size | about 50,000 cells | 54,916 synthesized; 59,673 placed, of which 516 spare cells and 43 spare tie cells | r13, `12f3148` |
 | Round units | 1 to 3, nearest 50,000 cells | 1 | r01, `6fb4fe8` |
-| Decrypt rate | 12.8 bits a cycle per round unit | 10 cycles a block at 1 unit (goal value 5.0, max 5) | r11, bench `workload` |
-| Packet rate | one packet in 72 cycles | 38 cycles | r11, bench `packet_rate` |
-| Mixed 4,096 + 3 x 41-byte traffic | `mixed_rate_ratio` at most 1.0 | 0.933 (10.0 cycles a block) | r11, bench `mixed` |
-| Six short packets between large ones | `six_short_rate_ratio` at most 1.0 | 0.885 | r11, bench `short_rate` |
-| 4,096 + 41 + 2 x 65-byte traffic | stated limit | 14.71 cycles a block | r11, bench `short_rate` |
-| Key, H and mask | within 72 cycles of the SPI beat | 37 cycles | r11, `tests/key_bound.py` |
-| Outline | die at most 37,270 µm² | 193.05 µm square, 37,268 µm² | f03, `1d272c8` |
-| Utilization | 45% to 52% of the L at the floorplan | 50.0% | f03, `flow/check_floorplan.py` |
-| Port registers | within 45.5 ps of the mean clock arrival | port skew 17.1 ps at SS, 17.2 ps at TT, 18.4 ps at FF | r11, `87fe6f9` |
-| Clock-pin slew at TT | at most 60 ps | 27.9 ps | r11, `87fe6f9` |
-| Slew and capacitance | Liberty's limits | met (`electrical` passes), worst slew 289.4 ps against 320 | r11, `87fe6f9` |
-| Power on the workload | | 55.2 mW (37.5 mW in the SRAMs) | r11, `87fe6f9` |
-| Static IR drop | 3% per rail; 2% the block's own share | 0.97% on VDD (6.81 mV at a packet bank's pin), 0.85% on VSS | r11, `87fe6f9` |
-| DRC, LVS | clean | no judged DRC marker (37,913 in rules that stock blocks break too); LVS traces metal to the cells' pins; router 0 violations | r11, `87fe6f9` |
-| Coverage | 90% of lines and branches | 99.59% and 99.34% | r11, `87fe6f9` |
-| Mutants | 85% and 70% (control) | 93.3% and 95% in sign-off; 12 and 92 caught by the configuration probe, 9 proved equivalent | r11, `87fe6f9`; `runs/r02_mutants.rst` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r11 at `87fe6f9`; release 1.0: rel1 at `611562a` |
+| Decrypt rate | 12.8 bits a cycle per round unit | 10 cycles a block at 1 unit (goal value 5.0, max 5) | r13, bench `workload` |
+| Packet rate | one packet in 72 cycles | 38 cycles | r13, bench `packet_rate` |
+| Mixed 4,096 + 3 x 41-byte traffic | `mixed_rate_ratio` at most 1.0 | 0.933 (10.0 cycles a block) | r13, bench `mixed` |
+| Six short packets between large ones | `six_short_rate_ratio` at most 1.0 | 0.885 | r13, bench `short_rate` |
+| 4,096 + 41 + 2 x 65-byte traffic | stated limit | 14.71 cycles a block | r13, bench `short_rate` |
+| Key, H and mask | within 72 cycles of the SPI beat | 37 cycles | r13, `tests/key_bound.py` |
+| Outline | die at most 37,270 µm² | 193.05 µm square, 37,268 µm² | r13, `12f3148` |
+| Utilization | 45% to 52% of the L at the floorplan | 50.0% | r13, `flow/check_floorplan.py` |
+| Port registers | within 45.5 ps of the mean clock arrival | port skew 17.9 ps | r13, `12f3148` |
+| Clock-pin slew at TT | at most 60 ps | 26.2 ps | r13, `12f3148` |
+| Slew and capacitance | Liberty's limits | met (`electrical` passes) | r13, `12f3148` |
+| Power on the workload | | 55.2 mW (37.5 mW in the SRAMs) | r13, `12f3148` |
+| Static IR drop | 3% per rail; 2% the block's own share | 0.97% on VDD (6.81 mV at a packet bank's pin), 0.85% on VSS | r13, `12f3148` |
+| DRC, LVS | clean | no judged DRC marker (37,750 in rules that stock blocks break too); LVS traces metal to the cells' pins; router 0 violations | r13, `12f3148` |
+| Coverage | 90% of lines and branches | 99.59% and 99.34% | r13, `12f3148` |
+| Mutants | 85% and 70% (control) | 93.3% and 95% in sign-off; 12 and 92 caught by the configuration probe, 9 proved equivalent | r13, `12f3148`; `runs/r02_mutants.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record 24 of 24 | r13 at `12f3148`; r14 at `0fb2e5b` repeated it |
 
 ### `psprx_vt`
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Vt mix by cell count | SLVT at most 28%, RVT at least 33% | SLVT 5.1%, LVT 7.6%, RVT 87.3% of 59,074 cells, spare cells left out (frozen: 11.3%, 25.0%, 63.7%) | r11, `87fe6f9`, `eco/vt_mix.py` |
-| TT leakage, standard cells (estimate, SRAMs left out) | recovered | 105.4 µW frozen, 47.8 µW after recovery | r11, `make vt-leakage` at `87fe6f9` |
-| Frozen database | no cell added, removed or moved, no net rerouted | `frozen` passes, 26 of 26 items | r11 at `87fe6f9` |
-| Setup at SS, hold at FF, both modes | met; 10 ps of setup and 5 ps of hold aimed at | setup +6.6 ps, TNS 0 (TT +102.1, FF +140.5), on an input port path; hold +10.6 ps at FF (TT +17.4, SS +23.9). With the port guard: setup +10.0 ps, TNS 0 (TT +100.1, FF +134.0), hold +10.6 ps | r11 at `87fe6f9`; v06 at `e4163b8` |
-| Static IR drop | 3% per rail; 2% the block's own share | 0.97% on VDD, 0.84% on VSS | r11 at `87fe6f9` |
-| Power on the workload | | 54.8 mW | r11 at `87fe6f9` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r11 at `87fe6f9`; release 1.0: rel1 at `611562a` |
-| Hand-off views | every view built and consistent | GDS, LEF, Liberty of `func` and `shift` for SS, TT and FF, SPEF for SS, TT and FF, netlist, SDC of both modes; `tests/views_check.py` PASS with 339 signal bits | r11 at `87fe6f9` |
+| Vt mix by cell count | SLVT at most 28%, RVT at least 33% | SLVT 5.2%, LVT 7.4%, RVT 87.5% of 59,627 cells; `eco/vt_mix.py` with spare cells left out: SLVT 5.2%, RVT 87.4% of 59,111 | r14, `0fb2e5b`, `eco/vt_mix.py` |
+| TT leakage, standard cells (estimate, SRAMs left out) | recovered | 105.6 µW frozen, 48.3 µW after recovery, 16,022 swaps | r14, `0fb2e5b` |
+| Frozen database | no cell added, removed or moved, no net rerouted | `frozen` passes, 26 of 26 items | r14, `0fb2e5b` |
+| Setup at SS, hold at FF, both modes | met; 10 ps of setup and 5 ps of hold aimed at | setup +10.5 ps, TNS 0 (TT +100.2, FF +136.1); hold +10.1 ps at FF (TT +22.1, SS +38.1) | r14, `0fb2e5b` |
+| Static IR drop | 3% per rail; 2% the block's own share | VDD 0.97% (6.81 mV), VSS 0.83% (5.83 mV) | r14, `0fb2e5b` |
+| Power on the workload | | 54.8 mW | r14, `0fb2e5b` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record 24 of 24 | r14, `0fb2e5b` |
+| Hand-off views | every view built and consistent | GDS, LEF, Liberty of `func` and `shift` for SS, TT and FF, SPEF for SS, TT and FF, netlist, SDC of both modes; `tests/views_check.py` PASS with 339 signal bits | r14, `0fb2e5b` |
 
 ## Closed and open
 
@@ -119,59 +134,44 @@ Closed in release 1.0 and kept: the specification, the reference model, the RTL 
 `a25131e`), the testbench (12 runs, mutants 93.3% and 95% caught, coverage 99.59% of lines and
 99.34% of branches), the constraints of both modes, the flow from RTL to a routed, filled GDS,
 the Vt recovery ECO, both levels' sign-off, the Vt mix, the hand-off views and the integration
-notes (`doc/integration.rst`).
+notes (`doc/integration.rst`). Closed in release 1.1 and kept: drop within the block's 2% share
+(`runs/g03_grid_row_ends.rst`), the hold stage (`runs/h01_hold_margin.rst`), 516 spare cells
+(`runs/s01_spare_cells.rst`), the `shift`-mode views (`runs/v05_shift_views.rst`) and the tests
+for mutants 9, 12 and 92 (`runs/r02_mutants.rst`).
 
-Closed for release 1.1 by run r11 at `87fe6f9` (figures in the table of section Release 1.1):
+Closed in the present layout (`runs/r12_check_mends.rst`):
 
-- Static drop within the block's 2% share on both rails at both levels, with the M9 straps
-  placed from the floorplan (`runs/g03_grid_row_ends.rst`, drop map `doc/drop.png`).
-- Hold at FF at least 5 ps in both modes at both levels, and SS setup at least 10 ps with TNS 0
-  in `psprx`, by the hold stage on the extracted routed database (`runs/h01_hold_margin.rst`).
-  Its ECO route takes the clock trunks' spacing rule off, without which it could not converge.
-- 516 spare cells in 43 groups, counted apart in every cell figure and checked by
-  `flow/check_floorplan.py` (`runs/s01_spare_cells.rst`).
-- Timing views of the `shift` mode at SS, TT and FF, checked by `tests/views_check.py`
-  (`runs/v05_shift_views.rst`).
-- Tests for mutants 9, 12 and 92 (`runs/r02_mutants.rst`).
+- The supply check at every stage and in CI, seen failing on a spare gate's VDD pin left open
+  and a logic cell's VSS pin on VDD. The placement stage of `b444346`, before it, left 8,618
+  supply pins on no net.
+- The bank port assertions, each seen failing on its fault (9 of 9 faults caught, 12 of 12 good
+  runs clean).
+- The SRAM check derate (55 ps setup and hold), with hold at FF +7.6 ps and the worst SRAM input
+  at +8.1 ps in the finishing stage.
+- SS setup of at least 10 ps in `psprx` (+13.0 ps) and in `psprx_vt` (+10.5 ps), the aim that r11 (+6.6 ps) and r13 (+9.996 ps) missed.
+
+The pending list (`signoff/pending`) is empty. The record (`runs/signoff.csv`) still holds the
+figures of r11 and v06; r13 and r14 lie within its 2% in every item (record 24 of 24 at both
+levels), so it was not written again.
 
 Open:
 
-- Release 1.1's clean-checkout run of `make signoff` at the release commit. The run of the first
-  release commit `72c5590` (rel11) signed off the block and passed every own check of the block,
-  but its end is not recorded. The whole run takes about eight hours at 4 sign-off jobs, so it
-  now runs them at 8.
-- SS setup in `psprx_vt` is +6.6 ps in sign-off, short of the 10 ps aimed at (listed in
-  `signoff/pending`), on the path from the input `m_axis_tready` to
-  `egress.m_axis_tdata[20]_reg/D`. The cause is traced (`runs/v06_port_guard.rst`): the port
-  delays count from the register nearest the mean clock arrival of the corners loaded, and the
-  recovery, timing three corners at once, took another register than sign-off's one-corner
-  session, whose late arrival is 3.7 ps earlier; registers within 1 ps of the mean spread 6.5 ps
-  in late arrival. The recovery now keeps port paths at their margin plus that spread (its port
-  guard). Run v06 reran the recovery with the guard on r11's frozen database and signed it off
-  (SIGNOFF PASS `psprx_vt`, 29 checks, record not compared) at +10.0 ps of SS setup and +10.6 ps
-  of FF hold, with the same leakage (47.76 µW), drop and power; its views were not built. The
-  guard came after the first release commit `72c5590` and is in the present one, whose release
-  run is open. Two attempts (r11, v06).
-- Detailed routing time. The first pass leaves 15,000 to 16,000 markers, most on M2. Half lie
-  on the edges of the router's worker grid and are cleared by its second pass; the rest are pin
-  access inside the complex AND-OR gates (AO221x1, OA33x2, AO222x2, OA222x2, AO32x1, OA211x2,
-  OA22x2) and the scan flop, not density (`runs/r03_routing_placement.rst`). Synthesis without
-  those gates lost 4.2 ps of setup at global route (trial exp3), and cell padding gave no fewer
-  markers in a band trial, so neither is in the flow. r11's passes 4 to 7 took 66 min for 18
-  markers, and rel11's 86 min. Passes 4 to 6 use one thread (as much CPU time as elapsed time),
-  53 min of r11's 228 and 68 of rel11's 222, and no thread count shortens them. Whether the
-  trunks' spacing rule, which stopped the ECO route, holds those workers up has not been
-  measured. M6 and M7 stay nearly empty because the global router never
-  needs them.
+- The present layout was not built from a clean checkout in one run. r12 was one up to
+  the block's sign-off; r13 and r14 reran the stages after routing on its database.
+- Release 1.1's commit `70e1411` was never run from a clean checkout to the end.
+- Detailed routing time. The first pass leaves about 16,000 markers, most on M2, at the edges of
+  the router's worker grid and in the pin access of the complex AND-OR gates and the scan flop
+  (`runs/r03_routing_placement.rst`). On an idle machine r12's detailed routing took 1 h 9 min
+  25 s, where passes 4 and 5, which run on one thread, took 3 min 2 s and 1 min 43 s (53 min in
+  r11). M6 and M7 stay nearly empty because the global router never needs them.
 - Mutants 9, 12 and 92 still survive the sign-off command's mutation check, whose bench cannot
   bind a monitor. Each is caught or proved outside it: 12 and 92 by the configuration probe,
   9 by the proof (`runs/r02_mutants.rst`).
-- The cookie table's clock pin now leads the registers that drive it by 12.5 ps at SS (38.7 ps
-  in release 1.0, about 30 ps planned), read on r11's recovered database for the integration
-  notes. Hold passes sign-off. The cause is traced to the tree stage (`runs/r11_signoff.rst`,
-  section 5): the only ungated tree nets within reach that arrive early enough are those of two
-  banks, which the stage does not share, and the next level's nets are so far from the cookie
-  table's pin that wire and buffer take 44 ps instead of the 25 ps assumed. Not fixed.
+- The cookie table's clock pin leads the registers that drive it by about 12.5 ps at SS (about
+  30 ps planned). The cause is traced to the tree stage (`runs/r11_signoff.rst`, section 5). Not
+  fixed; hold passes sign-off.
+- Icarus Verilog, which runs the four-state test, does not evaluate the bank port assertions; they
+  act in the Verilator runs.
 
 The design is flat, so no flat timing across a hierarchy is needed. The SDC sets no slew limit on
 clock paths (`set_max_transition -clock_path`), so no project script reads clock-path slew;
@@ -217,10 +217,10 @@ netlist, SPEF for each corner and the SDC of each mode. `make views-check` runs
 the project's own checks (four-state simulation, key bound, port probe, configuration probe, the
 proof and its bad case, floorplan rules, scan flush), and the ECO, its feed points, its sign-off
 (`signoff/psprx_vt.toml`), its Vt mix, and the views with their check. Each fails when it cannot
-run, and make fails if any did. From an empty build it took 4 h 55 min
-for release 1.0 (rel1, beside other runs); for release 1.1, run rel11 at `72c5590` needed 6 h 38 min
-for the block's part alone, with 4 sign-off jobs where the target now runs 8 (`THREADS` = 4, `ROUTE_THREADS` = 12, both pinned since
-results depend on them). `make drop-maps` draws both levels' drop maps from the last sign-off
+run, and make fails if any did. From an empty build on an otherwise idle machine, run r12 took
+about 2 h 10 min up to the block's sign-off (`THREADS` = 4, `ROUTE_THREADS` = 12, both pinned since
+results depend on them), and the two sign-off branches took 48 to 56 min in r13 and r14.
+`make drop-maps` draws both levels' drop maps from the last sign-off
 runs into `doc/`. A
 trial layout in another folder is judged with `signoff run signoff/psprx.toml -D build=FOLDER`.
 `make cases` rewrites the bench vectors in `tests/cases/` from the model.
