@@ -24,13 +24,14 @@ frozen block.
 
 Release 1.1 keeps the RTL frozen at commit ``a25131e``, so the ports and their function are those
 of release 1.0. Its layout differs in the power grid, whose M9 straps are placed from the
-floorplan, in 43 groups of spare cells, and in a hold stage after detailed routing. Figures
-marked r13 come from run r13, which laid the block out again at commit ``12f3148`` and signed off
-both levels. Where they concern the views, they were read from the views that ``make views``
-built from r13's Vt recovery ECO database, or from that database itself. Figures marked f03 and
-v03 come from the signed-off layout of release 1.0 and its recovery, which the release run rel1
-(commit ``611562a``) rebuilt with the same figures. They are given only for comparison with
-release 1.0.
+floorplan, in 43 groups of spare cells, and in a hold stage after detailed routing. Figures marked
+r13 come from run r13, which laid the block out again at commit ``12f3148`` and signed off both
+levels. Figures marked r14 come from run r14, which rebuilt the Vt recovery ECO on r13's unchanged
+block database at commit ``0fb2e5b``, signed it off and built the views again. Where they concern
+the views, they were read from the views that ``make views`` built from r14's ECO database, or from
+that database itself. Figures marked f03 and v03 come from the signed-off layout of release 1.0 and
+its recovery, which the release run rel1 (commit ``611562a``) rebuilt with the same figures. They
+are given only for comparison with release 1.0.
 
 2 Instantiation
 ===============
@@ -84,7 +85,7 @@ functional operation.
 3 Pins
 ======
 
-The signal pins are listed by edge in the following table, read from r13's ECO database with
+The signal pins are listed by edge in the following table, read from r14's ECO database with
 ``flow/views_pins.py``. The abstract gives the same pins, and every position equals that of
 release 1.0 (v03). Positions are pin centres along the edge from the die's south-west
 corner. Each pin is 0.192 µm long and 0.024 µm wide, on an M4 track on the west edge and an M5
@@ -247,7 +248,7 @@ No pin lies on the north or east edge or on the notch.
 ===================
 
 The outline is a square of 193.05 µm less the north-east notch, which the NIC keeps for the
-transmit engine's key cache. Its figures, read from r13's ECO database and its timing models,
+transmit engine's key cache. Its figures, read from r14's ECO database and its timing models,
 are listed in the following table. They equal those of release 1.0.
 
 .. list-table::
@@ -267,7 +268,7 @@ are listed in the following table. They equal those of release 1.0.
        this area.
 
 The notch holds no cell, pin, strap, wire or fill of the block on any layer, in the GDS as in
-the database (r13). The only GDS shape over it is one box on layer 235/0 that covers the whole
+the database (r14). The only GDS shape over it is one box on layer 235/0 that covers the whole
 bounding square, as in release 1.0. The block's M9 straps stop at y = 106.07 µm, below the
 notch's lower edge. LEF has no rectilinear size, so the abstract gives the bounding box as its
 size and cuts its layer obstructions back to the L.
@@ -283,8 +284,8 @@ and 5% OCV derates. The block's latency from the ``clk`` pin to its 9,573 regist
 of the logic and the 43 spare flops of section 10) is listed in the following table. It is taken
 with an ideal edge at the pin, as in the timing models, and midway between early and late
 arrival as the port budgets count it. The figures are those that ``make views`` wrote beside
-the models of r13, the same in both modes. The parent's clock driver adds its own delay into the
-pin, which loads it with 18.8 fF at SS, 19.2 fF at TT and 19.7 fF at FF (r13, the pin
+the models of r14, the same in both modes. The parent's clock driver adds its own delay into the
+pin, which loads it with 18.8 fF at SS, 19.2 fF at TT and 19.7 fF at FF (r14, the pin
 capacitance of the models).
 
 .. list-table::
@@ -300,20 +301,20 @@ capacitance of the models).
      - 239.9
      - 221.0
      - 258.4
-     - r13
+     - r14
    * - TT
      - 186.6
      - 170.9
      - 203.8
-     - r13
+     - r14
    * - FF
      - 156.9
      - 143.0
      - 175.3
-     - r13
+     - r14
 
 The SRAM clock pins hang on the same tree ahead of the registers that drive their inputs. At SS
-the four packet banks lead them by 31.3 to 38.9 ps and the cookie table by 13.2 ps (r13, read
+the four packet banks lead them by 31.3 to 38.9 ps and the cookie table by 13.2 ps (r14, read
 with OpenSTA from the ECO database under the same ideal edge). The Liberty models carry the
 latency in their arcs, so the parent times the block's pins from the ``clk`` pin.
 
@@ -414,38 +415,38 @@ same net. The grid and its figures are listed in the following table.
      - r13
    * - Feed points
      - 185 on VDD, 179 on VSS
-     - r13
+     - r13, r14
    * - Power on the workload run, at TT
      - 55.2 mW in the frozen block and 54.8 mW after the recovery, of which 37.5 mW in the
        SRAMs (estimate)
-     - r13
+     - r13, r14
    * - Static IR drop of the frozen block (``psprx``) from its feed points
      - 0.97% (6.81 mV) on VDD, 0.85% (5.93 mV) on VSS
      - r13
    * - Static IR drop of the recovered block (``psprx_vt``) from its feed points
      - 0.97% (6.81 mV) on VDD, 0.833% (5.83 mV) on VSS
-     - r13
+     - r14
    * - Leakage of the standard cells at TT, no activity, before and after the Vt recovery
-     - 105.50 µW before, 47.97 µW after, 55% less (estimate)
-     - r13
+     - 105.50 µW before, 48.24 µW after, 54% less (estimate)
+     - r13, r14
 
-The straps follow the rules of the psprx block specification, section 8, with a VDD and a VSS
-strap just inside every row end, so that every M2 rail end lies within 1.3 µm of a via stack of
-its net (1.28 µm at most in r13's floorplan check). The exact feed points are generated from the
-database by ``flow/power_sources.py`` and are the ones that sign-off uses. In r13 the 185 and
-179 points of both sign-off configurations are exactly the crossings of the parent's straps
-with the M9 straps of the ECO database. VSS has fewer points because the parent has one VSS
-strap fewer across the die's height.
+The straps follow the rules of the psprx block specification, section 8, with a VDD and a VSS strap
+just inside every row end, so that every M2 rail end lies within 1.3 µm of a via stack of its net
+(1.28 µm at most in r13's floorplan check). The exact feed points are generated from the database
+by ``flow/power_sources.py`` and are the ones that sign-off uses. The 185 and 179 points of both
+sign-off configurations (``psprx`` in r13, ``psprx_vt`` in r14) are exactly the crossings of the
+parent's straps with the M9 straps of the ECO database. VSS has fewer points because the parent has
+one VSS strap fewer across the die's height.
 
-The IR budget is 3% of the supply on each rail, of which the specification gives 2% to the
-block, from its feed points to its cells, and 1% to the parent's straps and bumps up to the feed
-points. The parent must therefore hold its own drop to the feed points within 1%. The drop and
-the power were read from r13's sign-off of both blocks. In both the worst VDD drop lies at the
-supply pin of bank B1's SRAM and the worst VSS rise at a clock leaf buffer of the round unit,
-inside the block's 2%. Release 1.0 dropped 2.40% (f03) with straps at a fixed offset
-(section 11). The leakage figures were read from r13's frozen and ECO databases with
-``eco/vt_leakage.tcl``, and leave out the SRAMs, whose typical-only views state 644.5 µW for the
-five of them.
+The IR budget is 3% of the supply on each rail, of which the specification gives 2% to the block,
+from its feed points to its cells, and 1% to the parent's straps and bumps up to the feed points.
+The parent must therefore hold its own drop to the feed points within 1%. The drop and the power
+were read from r13's sign-off of the frozen block and r14's sign-off of the recovered block. In
+both the worst VDD drop lies at the supply pin of bank B1's SRAM and the worst VSS rise at a clock
+leaf buffer of the round unit, inside the block's 2%. Release 1.0 dropped 2.40% (f03) with straps
+at a fixed offset (section 11). The leakage figures were read from r13's frozen database and r14's
+ECO database with ``eco/vt_leakage.tcl``, and leave out the SRAMs, whose typical-only views state
+644.5 µW for the five of them.
 
 9 Views and corners
 ===================
@@ -491,7 +492,7 @@ models of the mode that it times. Each library is named by mode and corner (``ps
 ``psprx_shift_SS`` and so on), and its cell is ``psprx``.
 
 The scan arcs of the shift models are listed in the following table. The figures were read from
-the models that ``make views`` built from r13's ECO database. Each range covers the eight bits
+the models that ``make views`` built from r14's ECO database. Each range covers the eight bits
 of the port and both edges of the data. Clock-to-output is taken at 5.76 fF, the table point
 nearest to the 5 fF load of the block's own sign-off.
 
@@ -521,25 +522,25 @@ nearest to the 5 fF load of the block's own sign-off.
      - 267.6 to 372.8
    * - ``scan_en``
      - setup
-     - 1,448.2 to 1,451.2
-     - 1,102.5 to 1,144.8
-     - 913.6 to 969.3
+     - 1,448.4 to 1,451.4
+     - 1,102.7 to 1,145.0
+     - 913.8 to 969.5
    * - ``scan_en``
      - hold
      - −544.2 to −526.3
-     - −418.5 to −399.9
-     - −351.4 to −329.6
+     - −418.6 to −400.0
+     - −351.4 to −329.7
 
 ``scan_en`` is timed to the SE pins of the 37 clock gates, which must be open before the first
 shift edge. Its paths to the scan flops are held at 1 in the model, as in shift. The arcs of
 ``scan_in`` and ``scan_out`` equal those of the functional models, because the kit's scan flop
-has a setup and a hold check of SI that no value of SE disables. The two sets of models of r13
+has a setup and a hold check of SI that no value of SE disables. The two sets of models of r14
 therefore differ only in the arcs of ``scan_en``, and by less than 0.001 ps in the clock tree
 arcs.
 
 In OpenSTA, a case value of 1 on the SE pin of an ``ICGx1_ASAP7_75t_R`` stops the rising clock
 edge at its output. With the case on ``scan_en`` that ``psprx_shift.sdc`` sets, the 6,027
-registers behind the clock gates get no rising clock edge. In r13 the chains of five
+registers behind the clock gates get no rising clock edge. In r14 the chains of five
 ``scan_in`` bits (0, 2, 3, 4 and 5) start behind a gate and those of five ``scan_out`` bits (0,
 3, 4, 5 and 6) end behind one, so these bits lose their scan arcs, and ``scan_en``, a constant
 there, has no arc. The shift models are therefore written with the case on the SE pins of the
@@ -553,7 +554,7 @@ the abstract and the six models have the same ports bit by bit with the same dir
 that each model is of its mode and corner and gives the area of the L. It also checks that every
 output has its clock-to-output arc, that every stream input has its setup and hold arcs in the
 functional models and every ``scan_in`` bit and ``scan_en`` theirs in the shift models, and that
-those delays fall from SS to TT to FF in each mode. On the views of r13 it passed with 339
+those delays fall from SS to TT to FF in each mode. On the views of r14 it passed with 339
 signal bits and 30,554.796 µm². The SRAMs have a typical view only, which the constraints
 derate by 10% at every corner, delays and setup and hold times alike, so every figure that rests
 on them is an estimate.
@@ -564,7 +565,7 @@ on them is an estimate.
 The block contains 43 groups of spare cells for a functional fix in metal only, spread on a 26 µm
 grid over the rows (psprx block specification, section 9). Each group holds the 12 cells in the
 following table, all RVT, and one ``TIELOx1`` that ties every spare input of the group low. The
-counts were read from r13's ECO database and netlist.
+counts were read from r14's ECO database and netlist.
 
 .. list-table::
    :header-rows: 1
@@ -625,27 +626,27 @@ The limits that the integration must allow for are listed in the following table
        power and leakage are estimates
      - stated
    * - Setup margin
-     - Functional setup at SS is met by 9.996 ps after the recovery (``psprx_vt``, r13's
-       sign-off) and by 13.0 ps in the frozen block (``psprx``). After the recovery it is
-       0.004 ps short of the 10 ps that the psprx block specification (section 6) keeps for the
-       parent's own extraction and flat timing. The worst path is a register path of the key
-       unit, and the worst port path, from the input ``m_axis_tready``, has 11.9 ps. Port delays
-       count from the register nearest the mean clock arrival of the corners loaded, and in
-       r13's ECO database the registers within 1 ps of the mean differ by up to 6.4 ps in late
-       arrival at SS. A timing session that loads other corners than sign-off, which times one
-       corner a session, can therefore read the block's port paths that much differently.
-     - open
+     - Functional setup at SS is met by 10.5 ps after the recovery (``psprx_vt``, r14's
+       sign-off) and by 13.0 ps in the frozen block (``psprx``, r13). Both meet the 10 ps that
+       the psprx block specification (section 6) keeps for the parent's own extraction and flat
+       timing. The worst path is a register path of the round unit, and the worst port path,
+       from the input ``m_axis_tready``, has 12.3 ps. Port delays count from the register
+       nearest the mean clock arrival of the corners loaded, and in r14's ECO database the
+       registers within 1 ps of the mean differ by up to 6.4 ps in late arrival at SS. A timing
+       session that loads other corners than sign-off, which times one corner a session, can
+       therefore read the block's port paths that much differently.
+     - met
    * - Hold margin
-     - Hold at FF is met by 10.1 ps in both modes after the recovery (``psprx_vt``, r13's
+     - Hold at FF is met by 10.1 ps in both modes after the recovery (``psprx_vt``, r14's
        sign-off), with 22.1 ps at TT and 38.1 ps at SS, and by 7.6 ps in the frozen block
-       (``psprx``). Both are above the specification's 5 ps. A flat timing of the parent with
+       (``psprx``, r13). Both are above the specification's 5 ps. A flat timing of the parent with
        the block's netlist and SPEF can read the block's own hold paths a few picoseconds worse
        than the block alone. The models hide those paths and time only the ports.
      - met
    * - Static drop
      - The worst static drop after the recovery is 0.97% (6.81 mV) on VDD, at the supply pin
-       of bank B1's SRAM, and 0.833% (5.83 mV) on VSS (``psprx_vt``, r13's sign-off). The
-       frozen block gives 0.97% and 0.85%. Both lie inside the block's 2% share of the 3%
+       of bank B1's SRAM, and 0.833% (5.83 mV) on VSS (``psprx_vt``, r14's sign-off). The
+       frozen block gives 0.97% and 0.85% (r13). Both lie inside the block's 2% share of the 3%
        limit, so with the parent's full 1% on top the worst point sees 1.97%. Release 1.0
        dropped 2.40% at one clock buffer between banks B2 and B3 (f03).
      - met
