@@ -315,3 +315,16 @@ report, a review or a failing test.
      - 9,045.4
      - 43.5% (sign-off)
      - ``r12_check_mends.rst``
+   * - r14
+     - ``0fb2e5b``, r13's block folder, ``make signoff`` from the Vt recovery
+     - the Vt recovery with a setup margin of 10.5 ps, both levels to sign-off (SIGNOFF PASS,
+       record 24 of 24), the own checks and the views
+     - 16,022 swaps on r13's cells
+     - +10.5 (sign-off, SS, extracted)
+     - 0
+     - +10.1 (FF, sign-off)
+     - 
+     - not run
+     - as r13
+     - as r13
+     - ``r12_check_mends.rst``
