@@ -328,3 +328,16 @@ report, a review or a failing test.
      - as r13
      - as r13
      - ``r12_check_mends.rst``
+   * - rel15
+     - ``5d5934e``, clean clone, empty build, ``make signoff``
+     - both levels from RTL to sign-off (SIGNOFF PASS, record 24 of 24 each), the own checks, the
+       Vt recovery's 16,022 swaps and the views; every figure as r13 and r14
+     - 59,673
+     - +13.0 (extracted); ``psprx_vt`` +10.5
+     - 0
+     - +7.6 (FF); ``psprx_vt`` +10.1
+     - 0
+     - 16,060 after pass 0, 0 after pass 6, as r12
+     - 9,045.4
+     - 43.5% (sign-off)
+     - ``rel15_present.rst``

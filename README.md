@@ -10,10 +10,11 @@ threshold-voltage recovery ECO on its frozen database, from which the hand-off v
 
 ![routed layout](doc/route.png)
 
-Static drop of release 1.1 on the sign-off workload, VDD below its supply on the left and VSS
+Static drop of the present layout on the sign-off workload, VDD below its supply on the left and VSS
 above 0 V on the right, on one scale from 0 (dark blue) through 1% (green) to the block's 2%
 share (red), one pixel a square micron (`psprx` in run r13, drawn by `flow/drop_map.py`; that of
-`psprx_vt` in run r14 is `doc/drop_vt.png`):
+`psprx_vt` in run r14 is `doc/drop_vt.png`; both maps drawn again from run rel15 have the same
+pixels):
 
 ![static drop](doc/drop.png)
 
@@ -53,20 +54,19 @@ hold buffer straight after an input pin where a port path needs its delay and ho
 and moves the launching register of a register path below its target to SLVT where hold allows.
 The Vt recovery holds setup to 10.5 ps.
 
-Run r12, a clean clone of `cb87160` with an empty build, ran `make signoff` and signed off the
-block at +3.9 ps of SS setup, which the hold stage's changes then raised. Run r13 took r12's
-routed database (its synthesis, floorplan and grid, rerun at `12f3148`, were equal byte for byte
-to r12's) and ran `make signoff` from the hold stage at `12f3148`: SIGNOFF PASS `psprx`, 29
-checks, record 24 of 24; SIGNOFF PASS `psprx_vt`, 30 checks, at +9.996 ps of SS setup; every own
-check, the Vt mix and the views check passed; make exited 0 after 3,368 s. Run r14 took r13's
-block and ran `make signoff` at `0fb2e5b`, where only the Vt recovery's setup margin differs:
-SIGNOFF PASS `psprx`, 29 checks, its figures equal to r13's; SIGNOFF PASS `psprx_vt`, 30 checks, record 24 of 24, at +10.5 ps of SS setup; every own check, the Vt mix and the views check passed, and make exited 0 after 2,855 s. The figures below are r13's for `psprx` and r14's for `psprx_vt`, and the README's
-figures come from the records of the commit that carries this paragraph.
+Run rel15, a clean checkout of `5d5934e` with an empty build, ran `make signoff` in one run on
+a machine where only CI ran beside it, for its first 15 minutes (`runs/rel15_present.rst`): SIGNOFF PASS `psprx`, 29 checks, record 24
+of 24; SIGNOFF PASS `psprx_vt`, 30 checks, record 24 of 24; every own check, the Vt mix and the
+views check passed; make exited 0 after 9,293 s. Its sign-off figures equal those of runs r13
+(`psprx`, from the hold stage on r12's routed database at `12f3148`) and r14 (`psprx_vt`, at
+`0fb2e5b`) in every item, and the tables below give them with rel15 as their run. CI (`.ci/run`)
+passed on another clean checkout of `5d5934e` in 876 s. Later commits change only documents and
+records.
 
 The figures that changed from release 1.0 to 1.1 and to the present layout are listed in the
 following table.
 
-| Figure | Release 1.0 (rel1 at `611562a`) | Release 1.1 (r11 at `87fe6f9`) | Present layout (r13 at `12f3148`, r14 at `0fb2e5b`) |
+| Figure | Release 1.0 (rel1 at `611562a`) | Release 1.1 (r11 at `87fe6f9`) | Present layout (rel15 at `5d5934e`) |
 |---|---|---|---|
 | Worst static drop, `psprx` | VDD 2.40% (16.8 mV), VSS 1.80% | VDD 0.97% (6.81 mV), VSS 0.85% (5.94 mV) | VDD 0.97% (6.81 mV), VSS 0.85% (5.93 mV) |
 | Worst static drop, `psprx_vt` | VDD 2.39% | VDD 0.97%, VSS 0.84% | VDD 0.97% (6.81 mV), VSS 0.83% (5.83 mV) |
@@ -77,7 +77,7 @@ following table.
 | SRAM input setup and hold times | 50 ps | 50 ps | 55 ps (10% derate) |
 | Cells placed in the final database | 58,978, no spares | 59,636, of which 516 spare cells and 43 spare tie cells | 59,673, of which 516 spare cells and 43 spare tie cells (59,114 without) |
 | Standard-cell area | 8,973.1 µm² | 9,042.7 µm² | 9,045.4 µm² |
-| Detailed routing, 12 threads | 2 h 2 min beside other runs | 3 h 47 min 40 s (r11) | 1 h 9 min 25 s on an idle machine (r12), 16,060 markers after pass 0 |
+| Detailed routing, 12 threads | 2 h 2 min beside other runs | 3 h 47 min 40 s (r11) | 1 h 3 min 18 s on an idle machine, 16,060 markers after pass 0 |
 | Power on the workload, `psprx` / `psprx_vt` | 55.1 / 54.7 mW | 55.2 / 54.8 mW | 55.2 / 54.8 mW |
 | Vt mix of `psprx_vt` (SLVT, LVT, RVT) | 5.3%, 7.3%, 87.4% | 5.1%, 7.6%, 87.3% of 59,074 | 5.2%, 7.4%, 87.5% of 59,627 cells (5.2% SLVT and 87.4% RVT of 59,111 with spares left out) |
 | TT leakage, frozen to recovered (estimate, SRAMs left out) | 102.1 to 48.6 µW | 105.4 to 47.8 µW | 105.6 to 48.3 µW |
@@ -85,48 +85,47 @@ following table.
 
 ## Targets and results
 
-The tables give the present layout's figures, judged by the sign-off command in runs r13
-(`psprx`) and r14 (`psprx_vt`), and keep an earlier figure, with its run, where those runs did not
-measure it again. Runs are listed in `runs/runs.rst`, with records in `runs/`.
+The tables give the present layout's figures, judged by the sign-off command in run rel15, and
+keep an earlier figure, with its run, where rel15 did not measure it again. Runs are listed in `runs/runs.rst`, with records in `runs/`.
 
 ### `psprx`
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 909 ps, setup met, 10 ps aimed at | +13.0 ps in `func`, TNS 0 (TT +100.1, FF +136.0), +135.8 ps in `shift` at 10 ns, extracted | r13, `12f3148` |
-| Hold, both modes | met, 5 ps at FF | +7.6 ps at FF, +14.2 ps at TT, +20.6 ps at SS | r13, `12f3148` |
-| Size | about 50,000 cells | 54,916 synthesized; 59,673 placed, of which 516 spare cells and 43 spare tie cells | r13, `12f3148` |
+| Clock at SS, 0.63 V, 100 C | 909 ps, setup met, 10 ps aimed at | +13.0 ps in `func`, TNS 0 (TT +100.1, FF +136.0), +135.8 ps in `shift` at 10 ns, extracted | rel15, `5d5934e` |
+| Hold, both modes | met, 5 ps at FF | +7.6 ps at FF, +14.2 ps at TT, +20.6 ps at SS | rel15, `5d5934e` |
+| Size | about 50,000 cells | 54,916 synthesized; 59,673 placed, of which 516 spare cells and 43 spare tie cells | rel15, `5d5934e` |
 | Round units | 1 to 3, nearest 50,000 cells | 1 | r01, `6fb4fe8` |
-| Decrypt rate | 12.8 bits a cycle per round unit | 10 cycles a block at 1 unit (goal value 5.0, max 5) | r13, bench `workload` |
-| Packet rate | one packet in 72 cycles | 38 cycles | r13, bench `packet_rate` |
-| Mixed 4,096 + 3 x 41-byte traffic | `mixed_rate_ratio` at most 1.0 | 0.933 (10.0 cycles a block) | r13, bench `mixed` |
-| Six short packets between large ones | `six_short_rate_ratio` at most 1.0 | 0.885 | r13, bench `short_rate` |
-| 4,096 + 41 + 2 x 65-byte traffic | stated limit | 14.71 cycles a block | r13, bench `short_rate` |
-| Key, H and mask | within 72 cycles of the SPI beat | 37 cycles | r13, `tests/key_bound.py` |
-| Outline | die at most 37,270 µm² | 193.05 µm square, 37,268 µm² | r13, `12f3148` |
-| Utilization | 45% to 52% of the L at the floorplan | 50.0% | r13, `flow/check_floorplan.py` |
-| Port registers | within 45.5 ps of the mean clock arrival | port skew 17.9 ps | r13, `12f3148` |
-| Clock-pin slew at TT | at most 60 ps | 26.2 ps | r13, `12f3148` |
-| Slew and capacitance | Liberty's limits | met (`electrical` passes) | r13, `12f3148` |
-| Power on the workload | | 55.2 mW (37.5 mW in the SRAMs) | r13, `12f3148` |
-| Static IR drop | 3% per rail; 2% the block's own share | 0.97% on VDD (6.81 mV at a packet bank's pin), 0.85% on VSS | r13, `12f3148` |
-| DRC, LVS | clean | no judged DRC marker (37,750 in rules that stock blocks break too); LVS traces metal to the cells' pins; router 0 violations | r13, `12f3148` |
-| Coverage | 90% of lines and branches | 99.59% and 99.34% | r13, `12f3148` |
-| Mutants | 85% and 70% (control) | 93.3% and 95% in sign-off; 12 and 92 caught by the configuration probe, 9 proved equivalent | r13, `12f3148`; `runs/r02_mutants.rst` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record 24 of 24 | r13 at `12f3148`; r14 at `0fb2e5b` repeated it |
+| Decrypt rate | 12.8 bits a cycle per round unit | 10 cycles a block at 1 unit (goal value 5.0, max 5) | rel15, bench `workload` |
+| Packet rate | one packet in 72 cycles | 38 cycles | rel15, bench `packet_rate` |
+| Mixed 4,096 + 3 x 41-byte traffic | `mixed_rate_ratio` at most 1.0 | 0.933 (10.0 cycles a block) | rel15, bench `mixed` |
+| Six short packets between large ones | `six_short_rate_ratio` at most 1.0 | 0.885 | rel15, bench `short_rate` |
+| 4,096 + 41 + 2 x 65-byte traffic | stated limit | 14.71 cycles a block | rel15, bench `short_rate` |
+| Key, H and mask | within 72 cycles of the SPI beat | 37 cycles | rel15, `tests/key_bound.py` |
+| Outline | die at most 37,270 µm² | 193.05 µm square, 37,268 µm² | rel15, `5d5934e` |
+| Utilization | 45% to 52% of the L at the floorplan | 50.0% | rel15, `flow/check_floorplan.py` |
+| Port registers | within 45.5 ps of the mean clock arrival | port skew 17.9 ps | rel15, `5d5934e` |
+| Clock-pin slew at TT | at most 60 ps | 26.2 ps | rel15, `5d5934e` |
+| Slew and capacitance | Liberty's limits | met (`electrical` passes) | rel15, `5d5934e` |
+| Power on the workload | | 55.2 mW (37.5 mW in the SRAMs) | rel15, `5d5934e` |
+| Static IR drop | 3% per rail; 2% the block's own share | 0.97% on VDD (6.81 mV at a packet bank's pin), 0.85% on VSS | rel15, `5d5934e` |
+| DRC, LVS | clean | no judged DRC marker (37,750 in rules that stock blocks break too); LVS traces metal to the cells' pins; router 0 violations | rel15, `5d5934e` |
+| Coverage | 90% of lines and branches | 99.59% and 99.34% | rel15, `5d5934e` |
+| Mutants | 85% and 70% (control) | 93.3% and 95% in sign-off; 12 and 92 caught by the configuration probe, 9 proved equivalent | rel15, `5d5934e`; `runs/r02_mutants.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record 24 of 24 | rel15, `5d5934e` |
 
 ### `psprx_vt`
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Vt mix by cell count | SLVT at most 28%, RVT at least 33% | SLVT 5.2%, LVT 7.4%, RVT 87.5% of 59,627 cells; `eco/vt_mix.py` with spare cells left out: SLVT 5.2%, RVT 87.4% of 59,111 | r14, `0fb2e5b`, `eco/vt_mix.py` |
-| TT leakage, standard cells (estimate, SRAMs left out) | recovered | 105.6 µW frozen, 48.3 µW after recovery, 16,022 swaps | r14, `0fb2e5b` |
-| Frozen database | no cell added, removed or moved, no net rerouted | `frozen` passes, 26 of 26 items | r14, `0fb2e5b` |
-| Setup at SS, hold at FF, both modes | met; 10 ps of setup and 5 ps of hold aimed at | setup +10.5 ps, TNS 0 (TT +100.2, FF +136.1); hold +10.1 ps at FF (TT +22.1, SS +38.1) | r14, `0fb2e5b` |
-| Static IR drop | 3% per rail; 2% the block's own share | VDD 0.97% (6.81 mV), VSS 0.83% (5.83 mV) | r14, `0fb2e5b` |
-| Power on the workload | | 54.8 mW | r14, `0fb2e5b` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record 24 of 24 | r14, `0fb2e5b` |
-| Hand-off views | every view built and consistent | GDS, LEF, Liberty of `func` and `shift` for SS, TT and FF, SPEF for SS, TT and FF, netlist, SDC of both modes; `tests/views_check.py` PASS with 339 signal bits | r14, `0fb2e5b` |
+| Vt mix by cell count | SLVT at most 28%, RVT at least 33% | SLVT 5.2%, LVT 7.4%, RVT 87.5% of 59,627 cells; `eco/vt_mix.py` with spare cells left out: SLVT 5.2%, RVT 87.4% of 59,111 | rel15, `5d5934e`, `eco/vt_mix.py` |
+| TT leakage, standard cells (estimate, SRAMs left out) | recovered | 105.6 µW frozen, 48.3 µW after recovery, 16,022 swaps | rel15, `5d5934e` |
+| Frozen database | no cell added, removed or moved, no net rerouted | `frozen` passes, 26 of 26 items | rel15, `5d5934e` |
+| Setup at SS, hold at FF, both modes | met; 10 ps of setup and 5 ps of hold aimed at | setup +10.5 ps, TNS 0 (TT +100.2, FF +136.1); hold +10.1 ps at FF (TT +22.1, SS +38.1) | rel15, `5d5934e` |
+| Static IR drop | 3% per rail; 2% the block's own share | VDD 0.97% (6.81 mV), VSS 0.83% (5.83 mV) | rel15, `5d5934e` |
+| Power on the workload | | 54.8 mW | rel15, `5d5934e` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record 24 of 24 | rel15, `5d5934e` |
+| Hand-off views | every view built and consistent | GDS, LEF, Liberty of `func` and `shift` for SS, TT and FF, SPEF for SS, TT and FF, netlist, SDC of both modes; `tests/views_check.py` PASS with 339 signal bits | rel15, `5d5934e` |
 
 ## Closed and open
 
@@ -139,7 +138,9 @@ notes (`doc/integration.rst`). Closed in release 1.1 and kept: drop within the b
 (`runs/s01_spare_cells.rst`), the `shift`-mode views (`runs/v05_shift_views.rst`) and the tests
 for mutants 9, 12 and 92 (`runs/r02_mutants.rst`).
 
-Closed in the present layout (`runs/r12_check_mends.rst`):
+Closed in the present layout (`runs/r12_check_mends.rst`, `runs/rel15_present.rst`):
+
+- Both levels built from a clean checkout in one run (rel15) and signed off, with every own check.
 
 - The supply check at every stage and in CI, seen failing on a spare gate's VDD pin left open
   and a logic cell's VSS pin on VDD. The placement stage of `b444346`, before it, left 8,618
@@ -148,22 +149,21 @@ Closed in the present layout (`runs/r12_check_mends.rst`):
   runs clean).
 - The SRAM check derate (55 ps setup and hold), with hold at FF +7.6 ps and the worst SRAM input
   at +8.1 ps in the finishing stage.
-- SS setup of at least 10 ps in `psprx` (+13.0 ps) and in `psprx_vt` (+10.5 ps), the aim that r11 (+6.6 ps) and r13 (+9.996 ps) missed.
+- SS setup of at least 10 ps in `psprx` (+13.0 ps) and in `psprx_vt` (+10.5 ps), the aim that
+  r11 (+6.6 ps) and r13 (+9.996 ps) missed.
 
 The pending list (`signoff/pending`) is empty. The record (`runs/signoff.csv`) still holds the
-figures of r11 and v06; r13 and r14 lie within its 2% in every item (record 24 of 24 at both
+figures of r11 and v06; rel15 lies within its 2% in every item (record 24 of 24 at both
 levels), so it was not written again.
 
 Open:
 
-- The present layout was not built from a clean checkout in one run. r12 was one up to
-  the block's sign-off; r13 and r14 reran the stages after routing on its database.
 - Release 1.1's commit `70e1411` was never run from a clean checkout to the end.
 - Detailed routing time. The first pass leaves about 16,000 markers, most on M2, at the edges of
   the router's worker grid and in the pin access of the complex AND-OR gates and the scan flop
-  (`runs/r03_routing_placement.rst`). On an idle machine r12's detailed routing took 1 h 9 min
-  25 s, where passes 4 and 5, which run on one thread, took 3 min 2 s and 1 min 43 s (53 min in
-  r11). M6 and M7 stay nearly empty because the global router never needs them.
+  (`runs/r03_routing_placement.rst`). On an idle machine detailed routing took 1 h 3 min
+  18 s in rel15 and 1 h 9 min 25 s in r12, where passes 4 and 5, which run on one thread, took
+  3 min 2 s and 1 min 43 s (53 min in r11). M6 and M7 stay nearly empty because the global router never needs them.
 - Mutants 9, 12 and 92 still survive the sign-off command's mutation check, whose bench cannot
   bind a monitor. Each is caught or proved outside it: 12 and 92 by the configuration probe,
   9 by the proof (`runs/r02_mutants.rst`).
@@ -217,9 +217,9 @@ netlist, SPEF for each corner and the SDC of each mode. `make views-check` runs
 the project's own checks (four-state simulation, key bound, port probe, configuration probe, the
 proof and its bad case, floorplan rules, scan flush), and the ECO, its feed points, its sign-off
 (`signoff/psprx_vt.toml`), its Vt mix, and the views with their check. Each fails when it cannot
-run, and make fails if any did. From an empty build on an otherwise idle machine, run r12 took
-about 2 h 10 min up to the block's sign-off (`THREADS` = 4, `ROUTE_THREADS` = 12, both pinned since
-results depend on them), and the two sign-off branches took 48 to 56 min in r13 and r14.
+run, and make fails if any did. From an empty build, run rel15 took
+1 h 52 min up to the block's sign-off and 2 h 35 min in all (`THREADS` = 4, `ROUTE_THREADS` = 12,
+both pinned since results depend on them).
 `make drop-maps` draws both levels' drop maps from the last sign-off
 runs into `doc/`. A
 trial layout in another folder is judged with `signoff run signoff/psprx.toml -D build=FOLDER`.
