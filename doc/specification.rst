@@ -163,11 +163,13 @@ It is given back when the hash pass decides, which happens in arrival order, so 
 ring as well. The slots and the pool hold 2,992 flip-flops, against 2,692 in the four bank
 contexts of the frozen design.
 
-Two entries are enough because the hash pass takes one packet at a time. One entry serves the
-packet being hashed, and the other lets the packet behind it be written and keyed meanwhile. A
-third entry would only let one more packet be written earlier, and the hash pass would still
-take it after the two ahead. At the packet rate an entry is held for about 60 cycles (37 for the
-key and about 20 for the hash pass of a 41-byte packet) while packets start every 38 cycles.
+The hash pass takes one packet at a time. One entry serves the packet being hashed, and the
+other lets the packet behind it be written and keyed meanwhile. An entry is held for
+4 (A + C + 1) + 45 cycles in steady traffic (section 3.7), 61 cycles for a 41-byte packet, while
+packets start every 38 cycles. At one round unit two entries cost no rate, because the decrypt
+pass is slower. At two or three round units packets with A + C + 1 from 8 to 10 wait for an
+entry, and a third entry would take CO = 2 packets of 5, 6 and 7 ciphertext blocks from 38.5,
+40.5 and 42.5 cycles a packet to 38, 38 and 41 (run b01).
 Behind a 4,096-byte packet an entry is held for about 1,300 cycles while that packet is written
 and hashed, and the short packets behind it wait for the entry, but they are written and hashed
 long before the decrypt pass ahead of them ends.
@@ -293,7 +295,17 @@ min(``ROUND_UNITS``, 2) cycles a keystream block, the decrypt rate holds while
 with A the AAD blocks, C the ciphertext blocks, E the egress payload blocks and R ≤ 3 the cycles
 that the hash pass needs to restart. With CO = 2 the decrypt rate holds from 4 ciphertext blocks
 up at one round unit, and from 15 at two. Shorter packets are bound instead by the key unit's 38
-cycles a packet at one round unit, and by the hash pass or the key unit at two.
+cycles a packet at one round unit. At two or three round units they are bound by the slowest of
+the key unit, the hash pass and the pool of section 3.3. A pool entry is held from the packet's
+first beat until its hash pass decides, which takes 4 (A + C + 1) + 45 cycles in steady traffic,
+so the two entries allow one packet in (4 (A + C + 1) + 45) / 2 cycles. A packet at two or
+three round units therefore takes at most
+
+   max(38, 4 (A + C + 1) + R, (4 (A + C + 1) + 45) / 2)
+
+cycles while the decrypt rate does not bind. The pool term is the largest when A + C + 1 is 8 or
+9, so CO = 2 packets of 5 and 6 ciphertext blocks take 38.5 and 40.5 cycles a packet (run b01).
+At one round unit the decrypt pass is the slower for these sizes, and the pool never binds.
 
 The key unit also bounds the packet rate, well inside the 72 cycles of the target. Placement adds
 cycles in the header that this hides. A longer packet's beat 4 comes at least five cycles after
@@ -435,8 +447,9 @@ levels, so they close only in LVT or faster cells. Ingress inputs arrive 410 ps 
 so each is registered next to its pin. ``s_axis_tvalid``, ``s_axis_tlast`` and
 ``s_axis_tuser[8]`` also feed the ready logic, which sets the ``s_axis_tready`` register and the
 packet state in the same cycle. Sign-off times these paths with the same 410 ps input delay.
-Egress outputs are due 455 ps before the next edge, so every egress output comes straight from a
-register near the south edge. Port budgets count from the mean clock arrival at the registers.
+Egress outputs are due 455 ps before the next edge, so every egress output comes from a register
+near the south edge, ``m_axis_tvalid`` through an AND with the reset synchronizer's output. Port
+budgets count from the mean clock arrival at the registers.
 
 Hold must be met at FF with at least 5 ps of slack on the block's extracted parasitics, in both
 modes and at both levels. Flat timing of a parent with a block's netlist and SPEF has read the
